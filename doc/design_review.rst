@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed in two rounds by reading it against the requirements.
+Each row gives the failing case that was found, its severity, the change made
+to the plan or the reason for none, and the bench run or layout run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The prior descriptor arrives with its own column, so a 32-entry prior
+       window aligned with the pixel computes change Δ + 16 in lane Δ.
+       Delaying the whole pixel by 16 slots would cost 96 cycles of latency.
+     - serious
+     - The change groups run 16 slots behind the disparity groups, on the
+       left descriptor, prior flags and configuration delayed by 16 slots.
+       SRAM 2 and the change half of the minima store follow the change
+       side's own column.
+     - ``change_range``
+   * - R2
+     - A right-view table indexed by column mixes entries of two rows after a
+       row gap, or when the width is not a multiple of 64.
+     - serious
+     - The right-view table and the right disparity history are kept on the
+       free-running slot grid. Updates to columns left of column 0 are
+       suppressed, and a left pixel with *x* − *D*\ :sub:`L` < 0 fails.
+     - ``row_gaps``, ``widths``
+   * - R3
+     - A configuration copy at a stripe start reaches the previous stripe's
+       pixels still in flight.
+     - serious
+     - The copy goes into a staged set that travels with the stripe's pixels
+       by kind, so every unit uses the values of the pixel's own stripe.
+     - ``stripe_config``
+   * - R4
+     - A toggle request across a reset of one domain copies reset values, or
+       depends on the parity of earlier requests.
+     - serious
+     - The request is a four-phase level handshake. A compute reset marks a
+       reload, and a synchronized ``hresetn`` blocks the copy.
+     - ``reset_compute``, ``reset_fabric``
+   * - R5
+     - A reset synchronizer loses the first access or pixel after a reset.
+     - serious
+     - Both resets are released synchronously by the chip. ``hresetn`` acts
+       on the ``hclk`` registers directly, and ``rst_n`` passes a four-stage
+       pipeline with the first accepting edge stated in the interface
+       specification.
+     - ``reset_compute``, ``reset_fabric``
+   * - R6
+     - At 24 lanes a group is 192 bits and the plan's SRAM word mapping mixed
+       disparities with changes.
+     - moderate
+     - SRAM *k* holds hypotheses 32\ *k* to 32\ *k* + 31. At 24 lanes a slot has
+       three disparity groups and two change groups, none mixed.
+     - every run at ``LANES=24`` (``make test LANES=24``), trial synthesis
+   * - R7
+     - The cell estimate of the unit table was misadded.
+     - moderate
+     - The table was corrected, and the choice of ``LANES`` rests on the
+       trial synthesis at both values.
+     - trial synthesis, recorded in the specification
+   * - R8
+     - A serial stage A of the horizontal loop is about 645 ps of logic at SS
+       in LVT, over the period in RVT.
+     - moderate
+     - *C* + *a* − *m* and *C* + P2 are formed side by side and the smaller is
+       kept, so *m* passes one subtract and one compare.
+     - placed timing at SS, loop slack in every run record
+   * - R9
+     - The east output budget seemed to leave too little for the clock tree.
+     - none
+     - Port budgets count from the mean clock arrival, so the insertion delay
+       cancels. No change.
+     - timing and clocks checks of the first routed sign-off run
+
+Lesser points taken into the plan: *m* is held in its own register for the
+whole pixel, ``px_prior_disp`` is used by the temporal test, delay matching
+between bays is counted in the cell figures, only control registers have a
+reset, minimum port delays are 0, and both resets are pulsed after
+``test_mode`` falls. The change recursion uses the minimum of its own 32 costs.
+The grid is not re-phased after it is set, and an off-grid pixel sets a sticky
+error. The block is the only level, so its IR-drop limit is the whole 3%.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The cost of a hypothesis whose right or prior column lies outside the
+       row was undefined. It took whatever the window held (the previous row,
+       idle port data or power-up state), so identical images gave results
+       that depended on row gaps and history.
+     - serious
+     - Every such hypothesis has the fixed cost 24, for disparities and
+       changes at both row ends.
+     - ``change_range``, ``row_gaps``, ``widths``
+   * - S2
+     - A second apply, or a shadow write, while a copy was pending could lose
+       a set, leave the pending bit stuck, or be sampled mid-change.
+     - serious
+     - An apply copies the shadow set into a separate applied set, which only
+       an accepted apply changes. An apply while ``PENDING`` is 1 is dropped
+       and sets ``APPLY_DROPPED``. Shadow writes never reach a copy in
+       progress.
+     - ``ahb``, ``stripe_config``
+   * - S3
+     - The reload after ``rst_n`` alone copied shadow values that were never
+       applied, or were changing.
+     - serious
+     - The reload copies the applied set. ``PENDING`` includes the reload,
+       so no apply is accepted until it is done.
+     - ``reset_compute``
+   * - S4
+     - ``hresetn`` cleared the shadow registers before its synchronized copy
+       could block a copy on the compute side.
+     - serious
+     - The shadow set, the applied set and the request are cleared at the
+       fourth ``hclk`` edge that samples ``hresetn`` low, after the compute
+       side has seen the reset. The timing argument is in the crossing notes.
+     - ``reset_fabric``; the race itself needs the timing argument, since a
+       zero-delay bench cannot show it
