@@ -216,16 +216,14 @@ Each phase-0 slot is taken as follows.
      - outcome
    * - stripe start (``px_valid``, ``px_first_col``, ``px_first_row``)
      - ``ENABLE`` of the stripe's configuration is 1
-     - accepted as column 0 of row 0 of a new stripe; an unfinished row is
-       cut and sets ``ROW_ERROR``
+     - accepted as column 0 of row 0 of a new stripe
    * - stripe start
      - ``ENABLE`` is 0
      - dropped; the engine holds no stripe until the next stripe start, and
        drops the pixels until then without error
    * - row start (``px_valid``, ``px_first_col``, not ``px_first_row``)
      - a stripe is active and has rows left
-     - accepted as column 0 of the next row; an unfinished row is cut and
-       sets ``ROW_ERROR``
+     - accepted as column 0 of the next row
    * - row start
      - no stripe is active, or all of its rows have started
      - dropped, sets ``STRAY``
@@ -241,6 +239,15 @@ Each phase-0 slot is taken as follows.
    * - no ``px_valid``
      - not inside a row
      - nothing
+
+A stripe start or a row start inside a row, whatever its outcome, first cuts
+that row and sets ``ROW_ERROR``. Before the grid is set, every pixel but a
+stripe start is ignored without error. Once the grid is set, an off-grid pixel
+sets ``OFF_GRID`` in every state, a disabled stripe included.
+
+Every stripe start, enabled or not, takes its configuration as described under
+"Configuration copy", so a stripe start with ``ENABLE`` 0 can still take a new
+set.
 
 Every accepted pixel gives exactly one result at the fixed latency. The values
 of the results of a row that was cut, and of every later row of the same
@@ -385,7 +392,8 @@ addresses. Unlisted bits read 0 and ignore writes.
      - [1] ``ACTIVE``
      - R
      - 0
-     - a stripe is active on the compute side
+     - an enabled stripe is in progress, from its start to the last pixel of
+       its last row
    * -
      -
      - [8] ``OFF_GRID``
@@ -413,8 +421,9 @@ addresses. Unlisted bits read 0 and ignore writes.
 
 Registers 0x000 to 0x010 are the shadow set. Writing them changes nothing on
 the compute side. ``OFF_GRID``, ``STRAY``, ``ROW_ERROR`` and ``ACTIVE`` live on
-the compute side, are cleared only by ``rst_n``, and reach ``STATUS`` through
-synchronizers, so each can show a few ``hclk`` cycles late.
+the compute side and reach ``STATUS`` through synchronizers, so each can show a
+few ``hclk`` cycles late. The three error bits are sticky and are cleared only
+by ``rst_n``.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
@@ -452,16 +461,21 @@ apply copies the shadow set into the applied set and sets ``PENDING``. When
 nothing else. Shadow writes are always taken, while an apply is pending too,
 and never affect a copy in progress.
 
-The compute side copies the applied set at the first stripe start that it
-accepts after it has seen the apply, and that stripe and all later ones use
-the copied values until the next copy. ``PENDING`` returns to 0 a few cycles
+The compute side copies the applied set at the first stripe start after it has
+seen the apply, enabled or not, and that stripe and all later ones use the
+copied values until the next copy. ``PENDING`` returns to 0 a few cycles
 after the copy. A stripe in flight keeps the values it started with, in every
 unit, to its last result. A stripe start with no copy to make reuses the
 values that the last stripe used.
 
-After ``rst_n`` the compute side reloads: the next stripe start copies the
-applied set, and ``PENDING`` reads 1 until that copy. An apply is therefore
-dropped between a compute reset and the next stripe start.
+A compute reset reloads the configuration. While ``rst_n`` is low, and until
+``hresetn`` is high, the compute side follows the applied set, and its last
+sample, taken at the end of the reset, is the set that the next stripe uses.
+``PENDING`` reads 1 while the reload lasts, so an apply is dropped from a few
+cycles after ``rst_n`` falls until a few cycles after it rises. The applied
+set cannot change while it is sampled, because applies are dropped from then
+on, and the reset lasts longer than the time the reload takes to reach
+``hclk``. At power-up the reload takes the reset set.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,7 +498,10 @@ Order where requests meet
    * - a stripe start and the assertion of ``hresetn``
      - the stripe uses the old or the applied values, whole
    * - a stripe start while ``hresetn`` is low and a reload is pending
-     - dropped like a stripe with ``ENABLE`` 0
+     - dropped like a stripe with ``ENABLE`` 0, without a copy
+   * - ``hresetn`` while a reload is pending
+     - the reload takes the applied set as it stands once ``hresetn`` is
+       high again, that is the reset set
    * - a pixel off the grid
      - dropped, sets ``OFF_GRID``; the grid does not move
 
@@ -503,8 +520,9 @@ Let *R*\ :sub:`0` be the first edge of ``clk`` that samples ``rst_n`` low and
 pixel accepted after the reset. Pixels sampled at edges up to *R* + 4 are
 ignored. The first pixel that can be accepted is sampled at edge *R* + 5, and
 the grid is set again by the first stripe start from then on. The sticky error
-bits and ``ACTIVE`` clear. The configuration is reloaded as above. The fabric
-side and its registers are not affected.
+bits and ``ACTIVE`` clear. The configuration is reloaded as above, so a stripe
+start sampled at edge *R* + 5 runs with the applied set. The fabric side and
+its registers are not affected.
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
@@ -519,14 +537,17 @@ side keeps the values of its last copy, and the stream and results go on. An
 apply that was pending when the reset came is lost.
 
 The first edge of ``hclk`` that samples ``hresetn`` high takes an address phase
-and the transfer behaves as specified.
+and the transfer behaves as specified. ``PENDING`` reads 1 from the end of the
+reset until the slave has seen through its synchronizer whether the compute
+side is reloading, which takes three cycles, so an apply in those cycles is
+dropped. Shadow writes and reads are taken from the first cycle.
 
 Both resets
 ~~~~~~~~~~~
 
-At power-up both resets are asserted. The configuration after them is the
-reset set, with ``ENABLE`` 0, so stripes are dropped until software writes the
-registers and applies them.
+At power-up both resets are asserted. The reload then takes the reset set, with
+``ENABLE`` 0, so stripes are dropped until software writes the registers,
+applies them and a stripe start takes them.
 
 Test
 ----
