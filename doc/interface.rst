@@ -186,7 +186,7 @@ Slots and the grid
 
 Time on ``clk`` is cut into slots of six cycles. After a compute reset the grid
 is not set. The first pixel with ``px_valid``, ``px_first_col`` and
-``px_first_row`` high that is accepted after the reset (a stripe start) sets the
+``px_first_row`` high after the reset (a stripe start, enabled or not) sets the
 grid: the edge at which it is sampled is slot phase 0, and every sixth edge
 after it is phase 0 again. The grid then runs freely until the next compute
 reset and is never moved by later pixels.
@@ -392,8 +392,8 @@ addresses. Unlisted bits read 0 and ignore writes.
      - [1] ``ACTIVE``
      - R
      - 0
-     - an enabled stripe is in progress, from its start to the last pixel of
-       its last row
+     - an enabled stripe is in progress, from its start until its last row
+       ends, complete or cut
    * -
      -
      - [8] ``OFF_GRID``
@@ -422,8 +422,9 @@ addresses. Unlisted bits read 0 and ignore writes.
 Registers 0x000 to 0x010 are the shadow set. Writing them changes nothing on
 the compute side. ``OFF_GRID``, ``STRAY``, ``ROW_ERROR`` and ``ACTIVE`` live on
 the compute side and reach ``STATUS`` through synchronizers, so each can show a
-few ``hclk`` cycles late. The three error bits are sticky and are cleared only
-by ``rst_n``.
+few ``hclk`` cycles late, and read 0 for the first three cycles after
+``hresetn``. The three error bits are sticky and are cleared only by
+``rst_n``.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
