@@ -1,0 +1,230 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench,
+``sgm_engine_tb`` in ``tb/sgm_engine_tb.sv``. It plays a case that the
+reference model has generated, compares every result with the model's result,
+and checks the AHB-Lite slave against :doc:`interface` on every transfer. The
+engine is instantiated once, as ``dut``, with its default parameters. The bench
+reads nothing but the ports and writes no file.
+
+A run is selected with ``+test=NAME`` and reads ``stim.txt`` and
+``expect.txt`` from ``tests/cases/NAME/``, which ``tests/make_cases.py`` writes
+from the model. ``+cases=DIR`` points the bench at another folder. Every
+mismatch is printed on a line of its own that starts with ``MISMATCH``. The
+last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` followed by an error.
+A run stops after 20 mismatches, and a watchdog stops a run that takes more
+than twice the cycles its case needs.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at the period given by ``+period_ns`` (0.8417 ns when it is
+absent), with the half period rounded to 1 ps, which gives 0.421 ns. ``hclk``
+runs at 2.5 ns from an offset of 0.37 ns, so the two clocks have no fixed
+phase. Inputs change 0.1 ns after a ``clk`` edge and 0.3 ns after an ``hclk``
+edge, and outputs are read at the edge, as a receiver samples them.
+
+Both resets are low from the start for ten cycles of their own clock and rise
+just after an edge of it. The stream and the configuration transfers start
+eight ``hclk`` cycles after both resets have risen, once the reset state has
+crossed the synchronizers.
+
+Playing a case
+--------------
+
+The stream follows a grid of six-cycle slots. A pixel is presented for the
+first edge of its slot, and ``px_valid`` is low at the other five edges. While
+``px_valid`` is low the other stream inputs carry random values, except in the
+workload run, where they hold the last pixel as a real source would.
+Configuration transfers are queued and run on ``hclk`` in order, back to back,
+beside the stream. Numbers in ``stim.txt`` are hexadecimal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line
+     - action of the bench
+   * - ``P fc fr left right prior pdisp pvalid``
+     - presents the pixel in the next slot and records the edge that samples it
+   * - ``X k fc fr left right prior pdisp pvalid``
+     - presents the pixel *k* cycles after the first edge of the next slot,
+       off the grid
+   * - ``I n``
+     - leaves *n* slots empty
+   * - ``W addr data``, ``A``
+     - queues a word write, or a write of 1 to ``APPLY``, while the stream
+       goes on
+   * - ``C addr mask value``
+     - queues a word read, checks the bits under the mask, and holds the
+       stream in empty slots until the read is done
+   * - ``T n``
+     - leaves *n* slots empty, then further slots until every queued transfer
+       has finished
+   * - ``R n``
+     - drives ``rst_n`` low for *n* edges from the next slot boundary,
+       presents a stripe start at edge *R* + 4, which must be ignored, and
+       starts the next slot at edge *R* + 5
+   * - ``H n``
+     - queues a pulse of ``hresetn`` for *n* ``hclk`` cycles, and drives the
+       next queued transfer so that its address phase is taken at the first
+       edge that samples ``hresetn`` high
+   * - ``E``
+     - waits until every expected result is out or overdue, at least 427
+       cycles after the last pixel presented
+
+``expect.txt`` has one line for each accepted pixel, with the index of its
+``P`` line, then ``res_first_col``, ``res_first_row``, ``res_disp``,
+``res_disp_valid``, ``res_change`` and ``res_change_valid``. A field written as
+``x`` or ``xx`` is not compared.
+
+Checks of every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - result timing
+     - ``res_valid`` is high exactly 420 edges after the edge that sampled the
+       pixel, and at no other edge
+   * - result fields
+     - every field of the result equals the expected line
+   * - idle outputs
+     - every ``res_`` output other than ``res_valid`` is 0 while
+       ``res_valid`` is low
+   * - compute reset
+     - results due up to *R*\ :sub:`0` + 4 still come, and results due from
+       *R*\ :sub:`0` + 5 on are dropped from the expected list
+   * - unknown values
+     - ``res_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` are never X or Z
+       after the first release of their reset
+   * - AHB-Lite response
+     - OKAY with no wait state at a mapped address, and the two-cycle ERROR at
+       an unmapped address, at ``ahb_hsize`` above 2 and at a halfword on an
+       odd address
+   * - read data
+     - a read returns the value of a register model that follows every write
+       and byte lane, unlisted bits and ``STATUS`` bits outside its fields
+       read 0, and ``ahb_hrdata`` is 0 outside the data phase of a read
+   * - fabric reset
+     - ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` 0 from
+       the second edge that samples ``hresetn`` low, and the register model
+       returns to the reset values at the fourth
+
+Runs
+----
+
+Sign-off runs the bench once for each entry below, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``workload``
+     - one stripe of 40 rows of 256 pixels back to back, which gives the
+       figures and the switching activity for power
+   * - ``change_range``
+     - every change from −16 to +15, in the first and last 16 columns of a
+       row as well as inside it
+   * - ``row_gaps``
+     - gaps of 0, 1, 49 and 64 slots between rows, and winners that lie left
+       of column 0
+   * - ``widths``
+     - stripe widths of 200 and 40, with the apply placed inside a row
+   * - ``stripe_config``
+     - two stripes back to back with different penalties, threshold and width
+   * - ``reset_compute``
+     - ``rst_n`` in mid-traffic after an even and an odd number of applies,
+       with written but unapplied registers, and with a stripe start at edge
+       *R* + 5
+   * - ``reset_fabric``
+     - ``hresetn`` in mid-traffic and inside a row, with an apply pending,
+       a write and a read in the first cycle after it, and both resets at once
+   * - ``stream_errors``
+     - pixels before the grid, off the grid, stray pixels, cut rows and
+       disabled stripes, with ``STATUS`` read after each
+   * - ``saturation_ties``
+     - path costs that saturate at 255 and winners chosen among equal sums
+   * - ``random``
+     - three random configurations and row gaps, with random
+       ``px_first_row`` inside rows and an apply inside the last row before a
+       stripe
+   * - ``ahb``
+     - a short stripe and register reads, then the directed sequence below
+
+Before its case, the ``ahb`` run reads every register after power-up, with
+``STATUS`` at 0. After its case it drives these transfers, checks every
+response, and reads every register back after each group.
+
+* The reset values of every register after a pulse of ``hresetn``.
+* Back-to-back writes of all registers with ones in unlisted bits, then
+  back-to-back reads.
+* A read in the address phase that follows a write of the same register.
+* Byte writes to each lane and halfword writes to each half, with the other
+  lanes of ``ahb_hwdata`` set, and byte and halfword reads.
+* Writes and reads at unmapped addresses from 0x01C to 0xFFC.
+* ``ahb_hsize`` from 3 to 7 and halfwords at odd addresses.
+* IDLE and BUSY transfers, and a NONSEQ with ``ahb_hsel`` low.
+* Address phases to the engine while another slave holds ``ahb_hready`` low,
+  once held until ``ahb_hready`` rises, when the transfer is taken, and once
+  withdrawn before it rises, when nothing is taken.
+* An apply while ``PENDING`` is 1, which sets ``APPLY_DROPPED``, a write of 0
+  to bit 11 of ``STATUS``, which keeps it, and word and byte writes of 1 to
+  bit 11, which clear it. A write of ``APPLY`` with bit 0 low is not an apply.
+* A write and a read in the first cycle after ``hresetn``.
+
+Figures
+-------
+
+The workload run prints these figures as ``FIGURE NAME VALUE`` lines, and
+every run prints ``FIGURE cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - figure
+     - measurement
+     - expected
+   * - ``latency_cycles``
+     - largest number of edges from the edge that sampled a pixel to the
+       edge at which its result is high
+     - 420
+   * - ``latency_spread_cycles``
+     - largest minus smallest latency over every result of the run
+     - 0
+   * - ``result_gap_cycles``
+     - longest interval between consecutive results of one stripe
+     - 6
+   * - ``cycles_per_pixel``
+     - edges from the first to the last accepted pixel, divided by the number
+       of accepted pixels less one, as an integer
+     - 6
+   * - ``cycles``
+     - ``clk`` edges from the start of the run to its end
+     -
+
+The throughput follows from ``cycles_per_pixel`` and the clock period. At
+0.8417 ns and 6 cycles per pixel it is 198 Mpixel/s.
+
+Running the bench
+-----------------
+
+``tools/sim.mk`` builds and runs the bench. ``make sim`` builds it in the
+two-state simulator that sign-off uses and runs all eleven runs, and fails
+when the last line of any run is not ``BENCH PASS``. ``make sim-run
+TEST=NAME`` runs one. ``make sim-four-state TEST=NAME`` and ``make
+sim-four-state-all`` run the same bench in the four-state simulator, where
+unknown values stay visible. Logs go to ``build/sim``.
+
+``LANES=24`` builds the engine with 24 lanes for these runs. The bench never
+overrides a parameter of ``dut`` in the sign-off runs, so the lane count
+reaches the engine only through the ``BENCH_LANES`` define of the bench's own
+build, which sign-off does not set. The expected results are the same at both
+lane counts.
