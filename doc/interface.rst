@@ -528,7 +528,8 @@ its registers are not affected.
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
 
-The slave accepts no transfer at an edge that samples ``hresetn`` low, and
+The slave accepts no transfer at an edge that samples ``hresetn`` low, a write
+whose data phase ends at such an edge is lost, and the slave
 drives ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` 0 from the
 first such edge. The shadow set, the applied set, ``PENDING`` and
 ``APPLY_DROPPED`` return to their reset values at the fourth consecutive edge
