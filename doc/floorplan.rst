@@ -1,0 +1,261 @@
+Floorplan
+=========
+
+The block is a 2:1 rectangle whose long side runs from west to east, in the
+direction of the data. Pixels enter on the west edge, path results converge on
+the centre, and results leave on the east edge. Nine ``fakeram7_256x256`` stand
+in six columns across the block, each facing the bay of the path unit that uses
+it, and the ``fakeram_256x64`` of the minima store stands in the centre bay.
+The scripts in ``flow/`` find every macro, port and unit by name and compute the
+places below from the synthesized netlist. The figures given here are those of
+the 16-lane netlist as of this writing. The outline is fixed at RTL freeze.
+
+Outline
+-------
+
+The core holds the cells and the macros at a starting utilization of 53%.
+The cells of the netlist cover 6,982 um² and the macros 25,839 um² (nine of
+33.25 x 84 um and one of 16.72 x 42 um), so the core needs
+
+.. math::
+
+   A = \frac{6982 + 25839}{0.53} = 61\,926\ \text{um}^2 .
+
+A 2:1 core of that area is 175.96 um high. It is rounded to 652 rows of 0.27 um,
+176.04 um, and its width to 6,520 sites of 0.054 um, 352.08 um. A margin of
+2.16 um on each side for the pins gives a die of 356.40 x 180.36 um. Taps bring
+the utilization at the floorplan to 53.3%.
+
+Two macros stack in one column only if the core is at least 168 um high, so a
+netlist whose area gives a lower core is stopped by the floorplan script.
+
+Columns and bays
+----------------
+
+A macro has all its 523 signal pins on one vertical edge on M4, so it stands
+upright, in R0 with its pins west or mirrored (MY) with its pins east. The
+columns, from west to east, follow the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros
+     - orientation
+     - x (um)
+   * - 1
+     - upper-left SRAMs 0 (north) and 1 (south)
+     - MY, pins east
+     - 31.914
+   * - 2
+     - upper-left SRAM 2 (north), open slot south
+     - R0, pins west
+     - 85.266
+   * - 3
+     - up SRAM 0 (north), open slot south
+     - MY, pins east
+     - 118.530
+   * - 4
+     - up SRAMs 1 (north) and 2 (south)
+     - R0, pins west
+     - 218.052
+   * - 5
+     - upper-right SRAM 0 (north), open slot south
+     - MY, pins east
+     - 251.316
+   * - 6
+     - upper-right SRAMs 1 (north) and 2 (south)
+     - R0, pins west
+     - 304.668
+
+Columns 2 and 3, and 4 and 5, stand back to back. Macros touch the north or
+the south edge of the core, since a row narrower than 14 um beside a macro gets
+no tap. The north macros sit on an M4 track so that each of their pins does too.
+The open slots of columns 2, 3 and 5 lie at the same height in the south and
+give the group bus and the path results a corridor of standard-cell rows from
+the west bay to the centre bay. The minima store sits on the south edge of the
+centre bay, pins west, towards that corridor.
+
+The gap between the two macros of a column is 176.04 − 2 × 84, less the snap of
+the north macro, or 8.02 um. It is under 14 um, so it is a placement blockage.
+Rows around a macro are cut 2.16 um beside it and 1.08 um above and below.
+
+Each pin face carries the registers that capture the 256 read bits and launch
+the 266 write, address and control bits, with room for about five hold buffers
+on every input, since the macros need 50 ps of hold. With ``SDFHx1`` at
+0.365 um² and ``BUFx2`` at 0.073 um² that is
+
+.. math::
+
+   256 \times 0.365 + 266 \times (0.365 + 5 \times 0.073) = 287\ \text{um}^2
+
+along the 84 um of the face. At 60% density it takes a strip 5.7 um wide, so a
+bay between two pin faces is at least 11.4 um wide. No bay is narrower than
+14 um, for the taps.
+
+The width left for bays is the core less six columns on the site grid and eight
+halos, 352.08 − 6 × 33.264 − 8 × 2.16 = 135.22 um. The east bay holds only the
+output registers and is held at the least width of 14 um, plus what rounding
+the other bays to the site grid leaves over. The other bays
+share the rest in proportion to the cell area of the units they hold, so that
+each bay is about equally full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bay
+     - units
+     - cell area (um²)
+     - width (um)
+   * - west
+     - stream input, cost
+     - 1,588
+     - 27.59
+   * - upper-left
+     - ``upper_left`` path
+     - 909
+     - 15.77
+   * - centre
+     - ``up`` path, horizontal path, sum and winners, check, minima store,
+       configuration
+     - 3,565
+     - 61.94
+   * - upper-right
+     - ``upper_right`` path
+     - 909
+     - 15.77
+   * - east
+     - output registers
+     - 11
+     - 14.15
+
+Pins
+----
+
+Pins stand on the tracks of M4 on the west and east edges and of M5 on the
+north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - order and pitch
+   * - west
+     - 82 ``px_`` pins
+     - centred on the edge, north to south in the order of the interface,
+       0.96 um apart (77.8 um)
+   * - east
+     - 16 ``res_`` pins
+     - centred, in the order of the interface, 0.96 um apart
+   * - north, middle
+     - ``clk``
+     - in the middle of the north edge, above the centre bay, with 2 um clear
+       on each side for the wider spacing of the clock root
+   * - north, west of ``clk``
+     - ``hresetn``, ``hclk`` and the AHB-Lite inputs
+     - 0.48 um apart, over the configuration in the north of the centre bay
+   * - north, east of ``clk``
+     - ``rst_n``, the AHB-Lite outputs, ``scan_in[16]``, ``scan_out[16]``,
+       ``test_mode``, ``scan_en``
+     - 0.48 um apart
+   * - north, outside
+     - ``scan_in`` and ``scan_out`` of chains 0 to 7 (west) and 8 to 15 (east)
+     - one pair for each eighth of each side, the input west of the output
+
+Clock entry
+-----------
+
+``clk`` enters at the middle of the north edge, above the centre bay. The
+horizontal path, the sum and winner unit and the check, where most of the
+registers and the tightest loop are, lie below it, and the farthest registers
+in the west and east bays are about equally far. ``hclk`` enters a few microns
+west of it, over the configuration registers that it clocks.
+
+Power grid
+----------
+
+The cells take their supply from M1 and M2 rails on every row. Straps on M5
+(0.12 um, pitch 10.8 um), M6 (0.288 um, pitch 10.8 um) and M7 (0.544 um,
+pitch 21.6 um) join them to the top layers, and the M5 straps that pass over a
+macro feed its M4 supply bars. M8 and M9 carry only supply, 1.6 um straps at
+a pitch of 21.6 um, and are the block's supply pins.
+
+The straps over a macro column take four M5 tracks of every 225, six M6 tracks
+of every 169 and ten M7 tracks of every 338, so more than 90% of the tracks on
+M5 to M7 stay free for the traffic that crosses the columns. Signals route on
+M2 to M7.
+
+The vias between M6 and M7 stand at a cut pitch of 0.078 um and those between
+M8 and M9 at 0.114 um, because the default arrays break the kit's cut spacing
+there. The kit gives M8 and M9 no resistance, so the flow sets 8.4 and
+8.9 mohm/um for them. The drop at the 3% limit, with 6 mW for each 256x256
+macro and 1 mW for the 256x64, is judged at sign-off and has not been run yet.
+
+Scan
+----
+
+Every flop becomes an ``SDFHx1`` of its own threshold after the floorplan. After a
+first placement the 13,390 flops on ``clk`` are cut by position from west to
+east into 16 chains of 836 to 838 flops, and the 155 flops on ``hclk`` form
+chain 16. Each chain runs down the west half of its slice and back up the east
+half, so that it starts and ends near its pins on the north edge. A
+synchronizer's first stage is always followed in its chain by its second
+stage, so no chain ends on a first stage. ``scan_en`` reaches the flops and the
+clock gates through a tree of ``BUFx4``, leaves of up to 24 enables in a grid
+over the core and trunks of up to 16 leaves.
+
+Placement
+---------
+
+Global placement goes on from the stitched placement, timing-driven at a target
+density of 0.6. Repair of slew and load, repair of setup, legalization and an
+annealing pass follow. All timing is at SS (0.63 V, 100 °C) with the scan
+flops, clock gates, 5% derates, 10% on the typical-only SRAM views and the
+clock uncertainties, on ideal clocks and estimated wires, under the router's
+aim at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed, 16 lanes
+   * - cells, taps and end caps aside
+     - 50,281
+   * - utilization, taps included
+     - 55.7%
+   * - SLVT share of cells
+     - 12.5%
+   * - worst slack, aimed at sign-off
+     - +15.5 ps
+   * - worst slack on the constraints alone
+     - +80.6 ps
+   * - horizontal loop, worst slack
+     - +21.2 ps
+   * - routing estimate
+     - the design routes, and its tightest spot, at the top of column 4's
+       west face, asks for 128% of what detailed routing fills with ease
+
+The router's aim at sign-off adds 4% to late data and the effect of coupling
+to each wire, which the constraints alone leave out. Placements of the same
+netlist have given worst slacks from −16 to +16 ps under that aim as the scan
+stitching changed, so the figure carries about that spread.
+
+Timing that rests on the SRAM models is an estimate, as these have a typical
+view only. The clock tree, routing and extraction have not been run.
+
+Checks
+------
+
+``flow/check_floorplan.py`` holds the placed DEF and the flow's settings to
+these targets and fails with a message for each miss: utilization at the
+floorplan within 1.5 points of 53% and at placement no more than 62%, a core
+of about 2:1, a placement blockage in every stacked gap under 14 um, no cell in
+a macro halo or a blockage, every pin on its edge and layer, ``clk`` in the
+middle above the centre bay, the bits of each bus in order, each macro in its
+column, orientation and edge, 16 chains on ``clk`` and one on ``hclk`` that
+hold every flop exactly once and end at their ports, no chain ending on a
+synchronizer's first stage, a buffered ``scan_en``, and no signal above M7.
+``flow/test_check_floorplan.py`` moves ``px_valid`` to the east edge and flips
+``u_up.u_sram0.u_macro`` in a copy of the placed DEF, and passes only if the
+check fails that copy for both.

@@ -1,0 +1,215 @@
+source flow/common.tcl
+
+# netlist
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef [glob $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_*.lef]
+}
+read_lef $platform_dir/lef/fakeram7_256x256.lef
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_libraries
+read_verilog $flow_dir/synth/sgm_engine.v
+link_design sgm_engine
+
+# measured area
+set block [ord::get_db_block]
+set unit_area {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        set unit top
+        if {[string first . [$inst getName]] > 0} {
+            set unit [lindex [split [$inst getName] .] 0]
+        }
+        if {![dict exists $unit_area $unit]} {
+            dict set unit_area $unit 0.0
+        }
+        dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+    }
+}
+
+# outline
+set site_width 0.054
+set row_height 0.27
+set utilization 0.53
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {$row_height * round(sqrt($core_area / 2.0) / $row_height)}]
+set core_width [expr {$site_width * round(2.0 * $core_height / $site_width)}]
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+read_constraints
+set_signoff_aim
+
+# macro columns
+set sram [[ord::get_db] findMaster fakeram7_256x256]
+set sram_width [ord::dbu_to_microns [$sram getWidth]]
+set sram_height [ord::dbu_to_microns [$sram getHeight]]
+if {2 * $sram_height + 2.0 > $core_height} {
+    error "two SRAMs do not stack in a core of [format %.2f $core_height] um"
+}
+
+# each pin face needs a strip of capture and launch registers, with room for five hold buffers on every input
+set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set flop_area [expr {[ord::dbu_to_microns [$scan_flop getWidth]] * $row_height}]
+set buffer_area [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]] * $row_height}]
+set strip_area [expr {256 * $flop_area + 266 * ($flop_area + 5 * $buffer_area)}]
+set strip_width [expr {$strip_area / ($sram_height * 0.6)}]
+
+# bays
+# halo is the row keep-out beside a macro; a row piece under 14 um gets no tap, so no bay is narrower
+set halo_x 2.16
+set halo_y 1.08
+set least_bay 14.0
+set bay_units {
+    west {u_stream_in u_cost}
+    upper_left {u_upper_left}
+    centre {u_up u_path_horizontal u_sum_wta u_check u_minima_store u_ahb_regs u_config_sync}
+    upper_right {u_upper_right}
+    east {top}
+}
+set bay_faces {west 0 upper_left 2 centre 2 upper_right 2 east 0}
+set free_width [expr {$core_width - 6 * $site_width * ceil($sram_width / $site_width) - 8 * $halo_x}]
+dict for {bay units} $bay_units {
+    set area 0.0
+    foreach unit $units {
+        if {[dict exists $unit_area $unit]} {
+            set area [expr {$area + [dict get $unit_area $unit]}]
+        }
+    }
+    dict set bay_area $bay $area
+    dict set bay_least $bay [expr {max($least_bay, [dict get $bay_faces $bay] * $strip_width)}]
+}
+
+# widths by share of cell area, none under its least width
+set fixed {}
+while {1} {
+    set open_width $free_width
+    set open_area 0.0
+    dict for {bay area} $bay_area {
+        if {$bay in $fixed} {
+            set open_width [expr {$open_width - [dict get $bay_least $bay]}]
+        } else {
+            set open_area [expr {$open_area + $area}]
+        }
+    }
+    set changed 0
+    dict for {bay area} $bay_area {
+        if {$bay in $fixed} {
+            dict set bay_width $bay [dict get $bay_least $bay]
+            continue
+        }
+        set width [expr {$open_width * $area / $open_area}]
+        if {$width < [dict get $bay_least $bay]} {
+            lappend fixed $bay
+            set changed 1
+        }
+        dict set bay_width $bay $width
+    }
+    if {!$changed} {
+        break
+    }
+}
+dict for {bay width} $bay_width {
+    dict set bay_width $bay [expr {$site_width * floor($width / $site_width)}]
+}
+
+# bays and columns from west to east
+# every x is a whole number of sites, so that the cut rows start on the site grid
+set sram_step [expr {$site_width * ceil($sram_width / $site_width)}]
+set core_left $margin
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+set x $core_left
+dict set bay_left west $x
+set x [expr {$x + [dict get $bay_width west] + $halo_x}]
+set column_x(1) $x
+set x [expr {$x + $sram_step + $halo_x}]
+dict set bay_left upper_left $x
+set x [expr {$x + [dict get $bay_width upper_left] + $halo_x}]
+set column_x(2) $x
+set column_x(3) [expr {$x + $sram_step}]
+set x [expr {$x + 2 * $sram_step + $halo_x}]
+dict set bay_left centre $x
+set x [expr {$x + [dict get $bay_width centre] + $halo_x}]
+set column_x(4) $x
+set column_x(5) [expr {$x + $sram_step}]
+set x [expr {$x + 2 * $sram_step + $halo_x}]
+dict set bay_left upper_right $x
+set x [expr {$x + [dict get $bay_width upper_right] + $halo_x}]
+set column_x(6) $x
+set x [expr {$x + $sram_step + $halo_x}]
+dict set bay_left east $x
+dict set bay_width east [expr {$margin + $core_width - $x}]
+
+# macros
+# R0 has the pins on the west edge and MY on the east; each column faces the bay of its path unit
+# the north macros sit on an M4 track, which puts each of their pins on one
+set north [expr {0.048 * floor(($core_top - $sram_height) / 0.048)}]
+set south $core_bottom
+set placements [list \
+    u_upper_left.u_sram0.u_macro 1 $north MY \
+    u_upper_left.u_sram1.u_macro 1 $south MY \
+    u_upper_left.u_sram2.u_macro 2 $north R0 \
+    u_up.u_sram0.u_macro 3 $north MY \
+    u_up.u_sram1.u_macro 4 $north R0 \
+    u_up.u_sram2.u_macro 4 $south R0 \
+    u_upper_right.u_sram0.u_macro 5 $north MY \
+    u_upper_right.u_sram1.u_macro 6 $north R0 \
+    u_upper_right.u_sram2.u_macro 6 $south R0]
+foreach {name column y orientation} $placements {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no macro $name in the netlist"
+    }
+    place_macro -macro_name $name -location [list $column_x($column) $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# minima store, south in the centre bay, pins west
+set store_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x64] getWidth]]
+set store_x [expr {$site_width * round(([dict get $bay_left centre] + ([dict get $bay_width centre] - $store_width) / 2.0) / $site_width)}]
+place_macro -macro_name u_minima_store.u_sram.u_macro -location [list $store_x $south] -orientation R0 -exact
+[$block findInst u_minima_store.u_sram.u_macro] setPlacementStatus FIRM
+
+# gaps between stacked macros
+set gap [expr {$north - $south - $sram_height}]
+if {$gap < 14.0} {
+    foreach column {1 4 6} {
+        create_blockage -region [list [expr {$column_x($column) - $halo_x}] [expr {$south + $sram_height}] \
+            [expr {$column_x($column) + $sram_width + $halo_x}] $north]
+    }
+}
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $least_bay
+
+# plan
+set plan [open $report_dir/floorplan.plan w]
+puts $plan "die_um [format %.3f $die_width] [format %.3f $die_height]"
+puts $plan "core_um [format %.3f $core_width] [format %.3f $core_height]"
+puts $plan "cell_area_um2 [format %.1f $cell_area]"
+puts $plan "macro_area_um2 [format %.1f $macro_area]"
+puts $plan "strip_width_um [format %.2f $strip_width]"
+puts $plan "stack_gap_um [format %.2f $gap]"
+dict for {bay width} $bay_width {
+    puts $plan "bay $bay [format %.3f [dict get $bay_left $bay]] [format %.3f $width] [format %.1f [dict get $bay_area $bay]]"
+}
+foreach column {1 2 3 4 5 6} {
+    puts $plan "column $column [format %.3f $column_x($column)]"
+}
+close $plan
+
+save_stage floorplan
+report_stage floorplan
