@@ -1,0 +1,89 @@
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+LANES ?= 16
+PYTHON ?= python3
+export FLOW_DIR FLOW_THREADS
+
+RTL_FILES := $(shell cat rtl/files.f)
+FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc
+
+.PHONY: synth floorplan pins power scan place flow-images flow-check flow-check-test eqcheck
+
+synth: $(FLOW_DIR)/synth/sgm_engine.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pins: $(FLOW_DIR)/pins.odb
+power: $(FLOW_DIR)/power.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb
+
+# synthesis
+$(FLOW_DIR)/synth/sgm_engine.v: rtl/files.f $(RTL_FILES) constraints/sgm_engine.sdc tools/synth.tcl
+	mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
+	gatesyn tools/synth.tcl $(FLOW_DIR)/synth $(LANES) $(FLOW_THREADS) > $(FLOW_DIR)/logs/synth.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/synth.log; exit 1; }
+	cat $(FLOW_DIR)/synth/summary.txt
+
+# layout, one database a stage
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth/sgm_engine.v flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/floorplan.odb flow/pins.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/power.odb: $(FLOW_DIR)/pins.odb flow/power.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb flow/place.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/%.odb:
+	mkdir -p $(FLOW_DIR)/logs
+	laypnr -exit flow/$*.tcl > $(FLOW_DIR)/logs/$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/$*.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=$* openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/$*.image.log 2>&1
+	cat $(FLOW_DIR)/reports/$*.summary
+
+# each stage writes its DEF beside its database
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+flow-images:
+	for stage in floorplan pins power scan place; do \
+	  QT_QPA_PLATFORM=offscreen FLOW_STAGE=$$stage openroad -no_init -exit flow/image.tcl \
+	    > $(FLOW_DIR)/logs/$$stage.image.log 2>&1 || exit 1; \
+	done
+
+# floorplan and scan targets on the placed design
+flow-check: $(FLOW_DIR)/place.odb
+	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/place.def --plan $(FLOW_DIR)/reports/floorplan.plan \
+	  --floorplan $(FLOW_DIR)/floorplan.def
+
+flow-check-test: $(FLOW_DIR)/place.odb
+	$(PYTHON) flow/test_check_floorplan.py $(FLOW_DIR)
+
+# equivalence of the synthesized netlist with the RTL
+# the checker refuses paths through links and inputs in its working folder, so it runs in the resolved folder
+EQCHECK_DIR = $(realpath $(FLOW_DIR))/eqcheck
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+eqcheck: $(FLOW_DIR)/synth/sgm_engine.v
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in/libs
+	cp -r $(FLOW_DIR)/synth/reference.v $(FLOW_DIR)/synth/reference.v.boxes $(FLOW_DIR)/synth/sgm_engine.v \
+	  $(FLOW_DIR)/synth/stages $(EQCHECK_DIR)/in/
+	for family in AO INVBUF OA SEQ SIMPLE; do \
+	  for lib in $(LIB_DIR)/asap7sc7p5t_$${family}_*VT_SS_nldm_*.lib*; do \
+	    zcat -f $$lib > $(EQCHECK_DIR)/in/libs/$$(basename $$lib .gz); \
+	  done; \
+	done
+	cp $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib $(EQCHECK_DIR)/in/libs/
+	cd $(EQCHECK_DIR) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/sgm_engine.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: sgm_engine"; \
+	  echo "verilog_design2_top: sgm_engine"; \
+	  echo "liberty_files: [$$(ls in/libs/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml
+	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 20 eqcheck.log; exit 1; }
