@@ -1,0 +1,372 @@
+Pontoise-SGM specification
+==========================
+
+Pontoise-SGM is the semi-global stereo and scene-flow matching engine of the
+stereo camera processor. It is one flat ASAP7 block, ``sgm_engine``, that turns
+a stream of census-coded stereo pixels into a disparity and a disparity change
+for every pixel, at a constant latency of 420 cycles of a 1.188 GHz clock. The
+processor carries two engines, one for each stereo pair. This document is the
+plan of the block: its units, pipeline, memories, clocks, resets, test
+structure, floorplan and budgets. What is seen at the ports and registers is
+specified in :doc:`interface`, and the floorplan is derived in
+:doc:`floorplan`.
+
+Rate
+----
+
+A 1920 x 1080 frame at 60 frames/s reaches the engine as ten stripes of 256
+columns that overlap by 64 columns. The engine must therefore take
+
+.. math::
+
+   10 \times 256 \times 1080 \times 60 = 165.9\ \text{Mpixel/s}.
+
+The compute clock ``clk`` runs at 1.188 GHz (841.7 ps), eight times the
+148.5 MHz pixel clock of 1080p60. Each pixel has 96 hypotheses (64
+disparities and 32 disparity changes), which ``LANES`` hypothesis lanes
+process in groups. At 16 lanes a pixel takes six cycles, one slot, which gives
+198 Mpixel/s, 19% above the need. The margin covers the gaps between rows and
+stripes.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level, top module, sign-off configuration
+     - ``sgm_engine``, ``signoff/sgm_engine.toml``
+   * - compute clock and reset
+     - ``clk`` (841.7 ps), ``rst_n``
+   * - fabric clock and reset
+     - ``hclk`` (2.5 ns), ``hresetn``
+   * - modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
+   * - port prefixes
+     - ``px_`` west stream, ``res_`` east results, ``ahb_`` AHB-Lite,
+       ``scan_`` and ``test_mode`` test
+   * - SRAMs
+     - ``fakeram7_256x256`` (nine), ``fakeram_256x64`` (one)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - module
+     - instance
+     - function
+   * - ``sgm_stream_in``
+     - ``u_stream_in``
+     - input registers, slot grid, acceptance, column and row counters,
+       stripe configuration, 16-slot delay of the change side, announce bus
+   * - ``sgm_cost``
+     - ``u_cost``
+     - right window of 64 descriptors, prior window of 32, ``LANES`` Hamming
+       lanes, edge cost, group bus
+   * - ``sgm_path_horizontal``
+     - ``u_path_horizontal``
+     - left-path recursion with the previous pixel's 96 costs in flops
+   * - ``sgm_path_vertical``
+     - ``u_upper_left``, ``u_up``, ``u_upper_right``
+     - recursion on the previous row, three 256x256 SRAMs each
+   * - ``sgm_minima_store``
+     - ``u_minima_store``
+     - the 256x64 SRAM with six path minima per column, and three-column
+       windows of each kind
+   * - ``sgm_sum_wta``
+     - ``u_sum_wta``
+     - 10-bit sums of the four paths, disparity and change winners
+   * - ``sgm_check``
+     - ``u_check``
+     - right-view minima table, right disparity history, left result delay,
+       left-right and temporal tests
+   * - ``sgm_ahb_regs``
+     - ``u_ahb_regs``
+     - AHB-Lite slave, shadow and applied sets, apply handshake on ``hclk``
+   * - ``sgm_config_sync``
+     - ``u_config_sync``
+     - compute half of the handshake, copy and reload, status levels
+   * - ``sgm_sram_256x256``, ``sgm_sram_256x64``, ``sgm_clock_gate``,
+       ``sgm_sync``
+     -
+     - wrappers of the SRAMs, the integrated clock gate and the two-flop
+       synchronizer
+
+Slot schedule
+-------------
+
+Time is cut into slots of six cycles, and each slot carries at most one
+pixel. The cost unit puts one group of ``LANES`` hypotheses on the group bus
+in each cycle, and all four path units take the same group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of the slot
+     - 16 lanes
+     - 24 lanes
+   * - 0
+     - disparities 0 to 15 of pixel *x*
+     - disparities 0 to 23 of pixel *x*
+   * - 1
+     - disparities 16 to 31
+     - disparities 24 to 47
+   * - 2
+     - disparities 32 to 47
+     - disparities 48 to 63, lanes 16 to 23 idle
+   * - 3
+     - disparities 48 to 63
+     - changes −16 to −1 of the change-side pixel, lanes 16 to 23 idle
+   * - 4
+     - changes −16 to −1 of the change-side pixel
+     - changes 0 to +15, lanes 16 to 23 idle
+   * - 5
+     - changes 0 to +15
+     - none
+
+A change cost of pixel *x* needs the prior descriptors of columns *x* − 15 to
+*x* + 16, and column *x* + 16 arrives 16 slots after the pixel. The change side
+therefore runs 16 slots behind the disparity side, on the left descriptor,
+row flags, prior disparity, prior valid bit and configuration of the pixel,
+all delayed by 16 slots on the free-running grid. The left-right test waits
+64 slots anyway, so the lag costs no latency. No group mixes the two kinds, at
+either lane count.
+
+Each kind has an announce bus that names the pixel six cycles before its first
+group, so that the vertical units can read their SRAMs in time. Path costs
+leave every path unit exactly four cycles after their group, which lets the
+sum unit add the four paths of a group in one cycle.
+
+Horizontal loop
+---------------
+
+Every disparity group of pixel *x* + 1 needs *m*, the least of the 64
+disparity path costs of pixel *x*. At 16 lanes the first group of pixel
+*x* + 1 comes three cycles after the last group of pixel *x*, so the loop is
+cut into exactly three stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - A
+     - the group's own
+     - *C* + *a* − *m* and *C* + P2 are formed side by side and the smaller is
+       kept, saturated to 8 bits; *a* = min(*L'*\ (*d*), *L'*\ (*d* ± 1) + P1)
+       was formed a cycle earlier
+   * - B
+     - +1
+     - least over the lanes, down to two partial minima
+   * - C
+     - +2
+     - the partial minima merged with the running minimum of the pixel
+
+Only *m* arrives late, and it passes one subtract and one compare in stage A.
+*m* has its own register, loaded from stage C at the pixel's last group and
+held for the whole of the next pixel, because the running minimum of that
+pixel restarts while its groups still need *m*. The previous pixel's costs
+are kept in a delay line, so each lane reads its neighbours at fixed places
+with no multiplexer. The change hypotheses use the least of their own 32
+costs and have a five-cycle loop. At 24 lanes stage B takes two cycles and the
+loop four.
+
+Latency
+-------
+
+The latency is fixed at 420 cycles, from the edge that samples a pixel to the
+edge at which a receiver samples its result. The output registers load at
+edge *k* + 419 for a pixel sampled at edge *k*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge after *k*
+   * - input registers
+     - 0
+   * - announce bus
+     - 1
+   * - first disparity group on the group bus, after two register stages for
+       the crossings of the macro columns
+     - 7
+   * - path costs of a group
+     - group + 4
+   * - sums of a group
+     - group + 6
+   * - disparity winner, change winner of the pixel 16 slots earlier
+     - 20, 22
+   * - left-right test, 64 slots after the pixel, with the change result merged
+       at slot 17
+     - 64 slots later
+   * - output registers, through the result line of 66 slots
+     - 419
+
+The left-right test reads *D*\ :sub:`R`\ (*x* − *D*\ :sub:`L`). The entry of
+right column *c* is final once left column *c* + 63 has added its sum for
+*d* = 63, that is 63 slots after column *c*. The right-view table and the right
+disparity history are shift registers of 64 entries that move by one place
+every slot on the free-running grid, which is the plan's indexing by slot
+count modulo 64 without the write multiplexers. Disparity *d* of the current
+pixel always updates place *d* of the table, and the check of pixel *x*, made
+64 slots after it, selects place *D*\ :sub:`L` of the history. Gaps between
+rows and widths that are not a multiple of 64 therefore keep every entry
+apart.
+
+Memories
+--------
+
+Each vertical path unit keeps the previous row's 96 path costs of every column
+in three ``fakeram7_256x256``, 32 costs of 8 bits in each word. SRAM 0 holds
+disparities 0 to 31, SRAM 1 disparities 32 to 63 and SRAM 2 the changes, at
+either lane count. The ``fakeram_256x64`` of the minima store holds, for each
+column, the disparity and change minima of the three vertical paths, six
+bytes of the 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hazard
+     - rule
+   * - single port
+     - each SRAM makes at most one access a cycle; its read and write of a
+       slot fall in different cycles
+   * - read data
+     - ``rd_out`` is used only in the cycle after a read, and is registered
+   * - upper-left path
+     - the read of column *x* − 1 for pixel *x* is scheduled before the write
+       of this row's column *x* − 1 in the same slot
+   * - change lag
+     - SRAM 2 and the change half of the minima store are addressed by the
+       change side's own column; the store writes a column's word once its
+       change minima are known and holds the disparity minima of the last 16
+       columns in flops until then
+   * - row 0, edge columns
+     - previous costs and minima are taken as zero, without reading
+   * - width
+     - a row of at least 32 columns gives the minima store time to write a
+       column before the next row reads it
+   * - hold at macro inputs
+     - the macros need 50 ps of hold; their clock pins join the register tree
+       after it is built
+
+The SRAM models of the kit are typical only. Every figure that depends on
+SRAM timing is an estimate.
+
+Configuration, clocks and resets
+--------------------------------
+
+The AHB-Lite slave on ``hclk`` writes a shadow set. An apply copies it into an
+applied set on ``hclk`` and raises a request, a level that crosses to ``clk``
+through a two-flop synchronizer. The compute side copies the applied set at
+the next stripe start, whole, and acknowledges through a second synchronizer.
+The applied set crosses without synchronizers, because the handshake holds it
+still whenever the compute side can take it. Each unit loads the fields it
+needs when the stripe's first pixel of the matching kind reaches it, so pixels
+of the previous stripe in flight keep their values. The crossings and the
+timing argument of the reload are in :doc:`crossings`, and what software sees
+is in :doc:`interface`.
+
+``rst_n`` reaches the compute registers through a four-stage pipeline, so the
+first pixel after a reset is sampled at edge *R* + 5. ``hresetn`` acts on the
+``hclk`` registers directly, and clears the configuration four cycles late so
+that the compute side sees the reset first. Only control registers have a
+reset. Datapath registers whose contents are qualified by a valid bit that is
+reset have none.
+
+Test
+----
+
+Every flop on ``clk`` becomes an ``SDFHx1`` after the floorplan and is stitched
+by placement into 16 chains of about 840 flops. The 155 flops on ``hclk`` form
+chain 16. No chain ends on a synchronizer's first stage. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind ``sgm_clock_gate``, with ``SE`` driven by
+``scan_en``, and gate the register groups that load at most once a slot: the
+descriptor windows, the change lag, the check's history and result line, and
+the SRAM read registers. In mode ``shift`` both clocks run at 10 ns with
+``scan_en`` and ``test_mode`` at 1.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east, in bays between six
+columns of macros: the west bay with the stream input and cost unit, the
+upper-left bay, the centre bay with the up path, horizontal path, sum and
+winners, check, minima store and configuration, the upper-right bay and the
+east bay with the output registers. Each macro column faces the bay of its
+path unit. :doc:`floorplan` derives the outline, columns, bays, pins and power
+grid.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - setup uncertainty
+     - 25 ps on ``clk``, 75 ps on ``hclk``
+   * - hold uncertainty
+     - 8 ps
+   * - OCV
+     - 5% early and late on cells and nets, 10% on the SRAMs, which have a
+       typical view only
+   * - ``px_`` input delay
+     - 380 ps maximum, 0 minimum
+   * - ``res_`` output delay
+     - 420 ps maximum, 0 minimum
+   * - ``ahb_`` delays
+     - 1.25 ns each way
+   * - crossings between ``clk`` and ``hclk``
+     - at most one ``clk`` period, with no hold check
+   * - corners
+     - setup at SS (0.63 V, 100 °C), hold at SS and FF
+   * - SLVT
+     - at most 32% of cells
+
+Port delays count from the mean clock arrival at the registers, which the
+chip balances to its own, so the tree's insertion delay cancels. The port
+registers are kept within 30 ps of that mean. No false or multicycle path is
+set within ``clk``.
+
+Size and lane count
+-------------------
+
+The lane count was chosen from a trial synthesis at both values, with SS
+libraries and all registers kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - cells after synthesis
+     - registers
+     - area (um², macros included)
+     - cells as placed
+   * - 16
+     - 43,800
+     - 13,545
+     - 32,436
+     - 50,281
+   * - 24
+     - 54,106
+     - 15,255
+     - 33,882
+     - not placed
+
+Placement adds the scan flops, the repair buffers and the scan enable tree.
+At 16 lanes the placed design has 50,281 cells without taps, the nearer of the
+two to the planned 52,000, so ``LANES`` is 16. At 24 lanes synthesis alone
+already gives 54,106 cells, and placement would add about 6,000 more. The
+units' shares at 16 lanes are about 5,800 cells for each vertical path, 5,700
+for the horizontal path, 7,500 for the cost unit, 6,800 for the check, 2,600
+for the sum and winners, 2,300 for the stream input, 1,300 for the minima
+store and 860 for the configuration. The check is over the plan's estimate of
+4,500 because of its 66-slot result line.
