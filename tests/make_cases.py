@@ -203,6 +203,45 @@ def random_rows(rng, width, height, noise=0.1):
     return rows
 
 
+def disparity_sweep(seed, width, height, hold, noise=0.05):
+    # the true disparity of column x is x // hold, so each value holds for hold columns
+    # and every right column but those at a step is matched by exactly one left column
+    rng = random.Random(seed)
+    disparities = [min(model.DISPARITIES - 1, x // hold) for x in range(width)]
+    rows = []
+    for _ in range(height):
+        left = [rng.getrandbits(24) for _ in range(width)]
+        right = [rng.getrandbits(24) for _ in range(width)]
+        for x, disparity in enumerate(disparities):
+            right[x - disparity] = flip(rng, left[x], noise)
+        rows.append([Pixel(left[x], right[x], rng.getrandbits(24), rng.randrange(64), int(rng.random() < 0.9))
+                     for x in range(width)])
+    return rows
+
+
+def right_view_dependence(rows, config):
+    # results whose disp_valid changes when table entry d never takes its own candidate,
+    # which leaves the right column with its best among the other disparities
+    counts = [0] * model.DISPARITIES
+    above = None
+    for pixels in rows:
+        outcome = model.compute_row(pixels, config, above)
+        above = outcome.paths
+        width = len(pixels)
+        runner_up = []
+        for column in range(width):
+            best = outcome.right[column]
+            candidates = [(outcome.sums[column + d][0][d], d) for d in range(min(model.DISPARITIES, width - column))
+                          if d != best]
+            runner_up.append(min(candidates)[1] if candidates else best)
+        for d in range(1, model.DISPARITIES):
+            right = [runner_up[c] if outcome.right[c] == d else outcome.right[c] for c in range(width)]
+            for x, field in enumerate(outcome.fields):
+                if model.left_right_valid(x, field[0], right) != field[1]:
+                    counts[d] += 1
+    return counts
+
+
 def stripe_fields(rows, config):
     above = None
     fields = []
@@ -306,10 +345,24 @@ def row_gaps():
     overhang_left_edge(rows)
     run.start(config)
     run.stripe(rows, gaps=(0, 1, 49, 64))
+
+    # disparity sweep
+    # with P1 equal to P2 the smoothing favours no neighbour, so a right column that lost
+    # its own winner would fall to an unrelated disparity, which the left-right test sees
+    sweep = Config(enable=1, p1_disp=16, p2_disp=16, threshold=20, width=256, height=4)
+    sweep_rows = disparity_sweep(311, 256, 4, 4)
+    run.configure(sweep)
+    run.apply()
+    run.wait(12)
+    run.stripe(sweep_rows, gaps=(0, 49, 1))
     run.end()
 
     overhangs = sum(result.first_col and result.disp > 0 and not result.disp_valid for result in run.results())
     run.notes.append(f"{overhangs} rows start with a winner left of column 0")
+    dependence = right_view_dependence(sweep_rows, sweep)
+    fewest = min(range(1, model.DISPARITIES), key=lambda d: dependence[d])
+    run.notes.append(f"sweep: each right-view entry from 1 to 63 decides at least {dependence[fewest]} "
+                     f"disp_valid results (entry {fewest}), entry 31 decides {dependence[31]}")
     return run
 
 
