@@ -134,7 +134,9 @@ Sign-off runs the bench once for each entry below, in this order.
        row as well as inside it
    * - ``row_gaps``
      - gaps of 0, 1, 49 and 64 slots between rows, and winners that lie left
-       of column 0
+       of column 0, then a stripe of four rows whose true disparity steps
+       from 0 to 63 every four columns, with ``P1_DISP`` equal to
+       ``P2_DISP``
    * - ``widths``
      - stripe widths of 200 and 40, with the apply placed inside a row
    * - ``stripe_config``
@@ -178,6 +180,13 @@ response, and reads every register back after each group.
   to bit 11 of ``STATUS``, which keeps it, and word and byte writes of 1 to
   bit 11, which clear it. A write of ``APPLY`` with bit 0 low is not an apply.
 * A write and a read in the first cycle after ``hresetn``.
+
+The disparity sweep of ``row_gaps`` makes every entry of the right-view table
+matter. Equal penalties favour no neighbouring disparity, so a right column
+that lost the candidate of its own disparity would fall to an unrelated one,
+and the left-right test of the pixels that look at it would change. The
+generator counts these pixels for each entry and prints the smallest count,
+which is 3 (entry 26), and the count for entry 31, which is 11.
 
 Figures
 -------
@@ -228,3 +237,121 @@ overrides a parameter of ``dut`` in the sign-off runs, so the lane count
 reaches the engine only through the ``BENCH_LANES`` define of the bench's own
 build, which sign-off does not set. The expected results are the same at both
 lane counts.
+
+Netlist checks
+--------------
+
+Two short simulations run on the gate netlist of the layout. They use the
+kit's cell models without timing, the SRAM models of the bench, and the
+four-state simulator, so every register starts unknown. The two-state
+simulator is not used here, because with these cell models it lets a flop on a
+buffered clock take the new value of a flop ahead of the buffers, which breaks
+every scan chain of a netlist with a clock tree.
+
+Netlist under test
+~~~~~~~~~~~~~~~~~~
+
+The checks take the final netlist when it exists, or else the DEF of the
+latest of ``route``, ``cts`` and ``place``, which OpenROAD writes out as a
+netlist. ``NETLIST=FILE`` picks another netlist or DEF, and
+``SCAN_CHAINS=FILE`` another chain report. ``flow/netlist_copy.py`` writes the
+copy that is simulated. It leaves out fill and tap cells, and gives LVT and
+SLVT cells the RVT model of the same function, since the kit has behavioural
+models for RVT only. Copies and logs go to ``build/netlist_sim``.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` runs ``tb/scan_shift_tb.sv`` in mode ``shift``:
+``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns in phase, and
+the resets are held high. Chain *c* first takes a single one at cycle *c*,
+inside 24 cycles of zeros, so chains that trade places are told apart, and then
+0011 repeated. The shift lasts as long as the longest chain plus 88 cycles,
+and every bit on ``scan_out`` is compared with the input of *L* cycles
+earlier, where *L* is the chain's length, from cycle *L* to the end. An
+unknown bit is a mismatch. The clock gates pass the clock because their
+``SE`` pin is tied to ``scan_en``.
+
+The length and the order of each chain come from the chain report of the scan
+stage. The polarity comes from the netlist. ``flow/scan_shift.py`` traces the
+scan input of every flop, and each ``scan_out``, back through buffers and
+inverters, and checks that the driver is the flop before it in the report.
+``SDFHx1`` and its resized forms have only ``QN``, so each flop inverts, and
+each inverter on the way adds one more inversion. A chain that differs from
+the report fails before the simulation starts.
+
+``make scan-shift-broken`` swaps the scan inputs of flop 100 of chain 3 and
+flop 500 of chain 9 in a copy of the netlist (``SCAN_SWAP``), which joins the
+head of each chain to the tail of the other. It passes only when the scan
+shift fails on that copy.
+
+Outputs after reset
+~~~~~~~~~~~~~~~~~~~
+
+``make reset-four-state`` runs ``tb/reset_netlist_tb.sv`` in functional mode,
+with no pixel and no transfer. The netlist starts from unknown state with both
+resets high for 60 ``hclk`` cycles. Both resets are then pulsed together, then
+``rst_n`` alone and ``hresetn`` alone, each for 10 cycles of its own clock and
+followed by 60 ``hclk`` cycles. The clocks and drive times are those of the
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - outputs
+     - checked at every edge from
+     - value
+   * - ``res_valid``
+     - *R*\ :sub:`0` + 5 of the first ``rst_n`` pulse, on ``clk``
+     - 0
+   * - other ``res_`` outputs
+     - the same edge
+     - 0
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - the second edge that samples ``hresetn`` low, on ``hclk``
+     - 1 and 0
+   * - ``ahb_hrdata``
+     - the same edge
+     - 0
+
+The checks go on to the end of the run, through the later pulses of either
+reset, and an X or Z is a mismatch. ``make reset-four-state-broken`` feeds the
+``res_valid`` register from ``result_valid`` of the check unit without its
+reset term, in a copy of the netlist. ``res_valid`` is then unknown at edge
+*R*\ :sub:`0` + 5, because ``result_valid`` is cleared by the same edge that
+would have cleared ``res_valid`` and holds its unknown power-up value until
+then. The target passes only when the run fails.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - target
+     - final netlist (59,754 cells)
+     - placed netlist (49,824 cells)
+   * - ``scan-shift``
+     - pass, chains 0 to 15 of 877 to 879 flops and chain 16 of 155, every
+       link as in the report
+     - pass
+   * - ``scan-shift-broken``
+     - fails as it must, in chains 3 and 9
+     - not run
+   * - ``reset-four-state``
+     - pass, 603 ``clk`` and 203 ``hclk`` edges checked
+     - pass
+   * - ``reset-four-state-broken``
+     - fails as it must, ``res_valid`` unknown at *R*\ :sub:`0` + 5
+     - not run
+
+The netlist written from the routed DEF gives the same results as the final
+netlist.
+
+In the final netlist 3,513 of the 14,196 chain links pass through buffers or
+inverters, and 516 of them through inverters, 1,036 in all. Each such link
+holds an even number of inverters, so the polarity of every chain follows its
+length. The chains of odd length (0, 1, 3, 5, 6, 8, 10, 12, 14 and 16) have an
+inverted output.
