@@ -9,6 +9,7 @@ all: place
 
 include tools/sim.mk
 include tools/flow.mk
+include tools/netlist_sim.mk
 
 # reference model and generated bench cases
 model-test:
