@@ -3,13 +3,14 @@ LANES ?= 16
 SIGNOFF_CONFIG := signoff/sgm_engine.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test model-test cases bench bench-four-state ci ci-signoff ci-flow early signoff clean
+.PHONY: all test model-test cases bench bench-four-state ci ci-signoff ci-flow early signoff targets targets-test clean
 
 all: place
 
 include tools/sim.mk
 include tools/flow.mk
 include tools/netlist_sim.mk
+include tools/handoff.mk
 
 # reference model and generated bench cases
 model-test:
@@ -34,6 +35,20 @@ early: $(FLOW_DIR)/place.def
 ci-flow: place flow-check flow-check-test eqcheck early
 
 ci: model-test ci-signoff ci-flow
+
+# targets that the sign-off command does not measure, and the check's own failure on a missed summary
+targets: $(FLOW_DIR)/final.odb
+	$(PYTHON) flow/check_targets.py $(FLOW_DIR)/reports/final.summary
+
+targets-test:
+	! $(PYTHON) flow/check_targets.py tests/cases/targets/missed.summary > /dev/null
+
+# the whole sign-off from a clean checkout to GDS, then the project's own checks
+signoff: gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
+	  echo $$? > build/signoff/sgm_engine.status
+	$(MAKE) netlist-checks targets targets-test
+	test "$$(cat build/signoff/sgm_engine.status)" = 0
 
 clean:
 	rm -rf build/sim build/flow build/signoff

@@ -51,7 +51,10 @@ if {$mode eq "shift"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the timing views leave the driver out, since it would count into every arc of the macro's model
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers

@@ -17,15 +17,15 @@ of the current layout are in ``runs/`` and in the README.
    * - view
      - file
    * - layout
-     - ``build/handoff/sgm_engine.gds``
+     - ``build/flow/handoff/sgm_engine.gds``
    * - abstract
-     - ``build/handoff/sgm_engine.lef``
+     - ``build/flow/handoff/sgm_engine.lef``
    * - netlist
-     - ``build/handoff/sgm_engine.v``
+     - ``build/flow/handoff/sgm_engine.v``
    * - timing, SS and FF
-     - ``build/handoff/sgm_engine_SS.lib``, ``build/handoff/sgm_engine_FF.lib``
+     - ``build/flow/handoff/sgm_engine_SS.lib``, ``build/flow/handoff/sgm_engine_FF.lib``
    * - parasitics
-     - ``build/handoff/sgm_engine.spef``
+     - ``build/flow/handoff/sgm_engine.spef``
    * - constraints
      - ``constraints/sgm_engine.sdc``
    * - pin order
