@@ -117,17 +117,21 @@ set applied_set [get_cells u_ahb_regs${::unit_separator}applied*]
 
 # apply_req reaches clk through a two-flop synchronizer; the bound keeps the first stage within one clk period of its source
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
+# the request is asynchronous to clk, so its hold check means nothing
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
 # the ack, the reload request and the status levels reach hclk through two-flop synchronizers, bounded alike
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $status_sync
+# these levels are asynchronous to hclk, so their hold checks mean nothing
 set_false_path -hold -from [get_clocks clk] -to $status_sync
 
 # the applied set enters clk without a synchronizer; the handshake holds it from before the request rises until it is
 # acknowledged, and the bound makes it settle within one clk period of any change
 set_max_delay $clk_period -ignore_clock_latency -from $applied_set -to [get_clocks clk]
+# the handshake holds the applied set long after every copy, so no hold check applies
 set_false_path -hold -from $applied_set -to [get_clocks clk]
 
 # hresetn enters clk only through its own synchronizer; the bound adds one clk period to the port's budget
 set_max_delay [expr {1250 + $clk_period}] -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_sync
+# hresetn is asynchronous to clk, so its hold check into the synchronizer means nothing
 set_false_path -hold -from [get_ports hresetn] -to $hresetn_sync
