@@ -242,7 +242,150 @@ netlist have given worst slacks from −16 to +16 ps under that aim as the scan
 stitching changed, so the figure carries about that spread.
 
 Timing that rests on the SRAM models is an estimate, as these have a typical
-view only. The clock tree, routing and extraction have not been run.
+view only. The clock tree and routing follow below.
+
+Clock tree
+----------
+
+Both trees start at their pins on the north edge, ``clk`` in the middle above
+the centre bay and ``hclk`` west of it. ``clk`` drives 14,041 register clock
+pins in every bay, and ``hclk`` the 155 registers of the configuration slave.
+The trees are built of ``BUFx12f`` in LVT with a ``BUFx16f`` at the root, and
+their wires are estimated as M5, at 19.3 ohm/um, the layer that their trunks
+take from M4 to M7, where the platform's default for clock wires is
+51.4 ohm/um. Clock gates stay in the tree as leaves of their branches.
+
+The port budgets count from the mean register arrival, and the registers on
+port paths must stay within 30 ps of it. A bound of 40 ps on the whole skew,
+which the tree builder spends in part as a reserve for routing, keeps a
+register at the middle of the spread within 20 ps of the mean and leaves
+10 ps for the wires that routing adds. After the tree, the constraints are
+read again, so that the port delays count from the built tree, and setup and
+hold are repaired with both corners loaded.
+
+The SRAM clock pins are taken off ``clk`` before the tree is built, since the
+tree builder would otherwise give them a tree of their own, balanced apart
+from the registers. Each clock pin loads its net with 25 fF, as much as some 40
+register clock pins, so no SRAM joins a leaf. Each gets a buffer of its own,
+of the leaf buffers' kind, placed at the leaf nearest its clock pin and fed
+from the net one level above that leaf. Only leaves whose branch reaches the
+port through buffers alone are taken, since an SRAM behind a clock gate would
+miss every cycle in which that gate is shut. The SRAM then sees its clock one
+buffer ahead of the registers.
+
+The earlier clock serves the SRAM inputs, which ask 50 ps of hold. At FF a
+register gives its output about 26 ps after its clock, and 8 ps of hold
+uncertainty apply, so a write input that is fed straight from a register
+needs about 50 + 8 − 26 = 32 ps more delay if the SRAM is clocked with the
+registers, and 4 to 19 ps less with the SRAMs as far ahead as they stand at FF
+after routing. On the first placement, the earlier clock took the hold buffers
+from 9,366 to 7,111, and setup after hold repair from −10.7 ps to −2.7 ps.
+Read data gain that time as well, against 218 ps from clock to output in the
+SRAM view.
+
+Hold is repaired at SS and FF with a margin of 5 ps, and setup is repaired
+again afterwards without taking hold buffers out. Each switching port gets a
+buffer before the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS, tree
+     - SS, routed
+     - FF, tree
+     - FF, routed
+   * - ``clk`` insertion delay, mean of the registers
+     - 243.0 ps
+     - 228.5 ps
+     - 151.4 ps
+     - 141.4 ps
+   * - ``clk`` skew over the registers
+     - 28.9 ps
+     - 29.3 ps
+     - 25.1 ps
+     - 20.2 ps
+   * - port registers from the mean, worst
+     - 20.3 ps
+     - 19.0 ps
+     - 16.7 ps
+     - 11.2 ps
+   * - SRAM clock pins ahead of the mean, most
+     - 33.5 ps
+     - 32.2 ps
+     - 19.7 ps
+     - 19.4 ps
+   * - ``hclk`` insertion delay and skew
+     - 67.5, 1.4 ps
+     - 64.2, 1.3 ps
+     - 39.1, 1.6 ps
+     - 37.6, 1.2 ps
+
+The tree figures are on estimated wires, the routed ones on extracted wires,
+both measured by ``flow/clock_report.tcl`` as the mean of each pin's early
+and late arrival. The tree of ``clk`` has 406 buffers at a depth of six or
+seven, and the SRAMs add ten. The repairs after the tree add about 7,300 hold
+buffers, most of them on SRAM write inputs, the rest on scan inputs and on the
+paths from ``px_`` ports, whose minimum input delay is 0.
+
+Routing
+-------
+
+Signals route on M2 to M7, and clock trunks on M4 to M7. M8 and M9 carry only
+the supply. On the first placement, a global route without adjustments used
+6 to 15% of the tracks of each layer, and its fullest gcells lay on the pin
+faces of the SRAMs, where 523 pins leave each macro on M4, at up to 119% of
+what detailed routing fills with ease. Half of the M2 tracks and a third of
+the M3 tracks are therefore held back for the pins of the cells, a fifth of
+M4 for the macro pins, and a tenth of M5 to M7 beside the straps. The mean use
+is then 12.7%, the route converges without overflow, and 0.3% of the die lies
+above 100%.
+
+After the global route, slew and load are repaired on its wires, then setup
+and hold, hold without margin, since sign-off has read hold 5 to 7 ps better
+than the flow. That repair still adds about 1,800 hold buffers where ends meet
+hold narrowly. The kit's technology LEF has no antenna rules, so the antenna
+check finds nothing and the repair adds no diode. Detailed routing runs on
+eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+   * - overflow of the global route
+     - none
+   * - wire, signal and clock
+     - 561,924 um, of which M3 and M4 carry 45%
+   * - router markers
+     - 8
+   * - worst setup slack, aimed at sign-off
+     - +22.5 ps
+   * - horizontal loop, worst setup slack
+     - +32.2 ps
+   * - worst hold slack, SS and FF
+     - +20.1 ps, +4.9 ps
+   * - cells, taps and fill aside
+     - 59,962
+   * - utilization, taps included
+     - 57.2%
+
+On this layout the sign-off reads setup at SS 93.1 ps and hold at FF 10.7 ps
+in hand, with 29.5 ps of clock skew and the port registers 19.4 ps apart. Its
+open items are listed with the runs in ``runs/``.
+
+The eight markers stand on M1 to M4 between the back-to-back SRAMs of columns
+2 and 3 and of columns 4 and 5. The column width is rounded up to the site
+grid, from 33.25 to 33.264 um, so the two macros stand 14 nm apart, closer
+than the spacing rule allows between their obstructions. The router's checker
+in the sign-off does not count them.
+
+Every row is then filled with filler cells of its neighbours' threshold
+implant. Decap cells are left out, since after routing they can break spacing
+to the wires. The final DEF is merged with the kit's cell layouts into the GDS
+by ``flow/gds.py``. The kit has no layout for the SRAMs, so their cells stay
+empty, and the pins of the block are copied from the pin datatype to the drawn
+one.
 
 Checks
 ------

@@ -1,0 +1,7 @@
+run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_area_um2,cells,utilization_pct,horizontal_loop_ps
+001,placement,d83e5c4-dirty,place,+15.5,0.0,,,,8706.3,50281,55.74,+21.2
+002,clock_tree_leaf_level,d83e5c4-dirty,cts,-10.7,,+3.3,,,,,,
+003,route_trial,d83e5c4-dirty,final,+8.6,0.0,+2.9,0,8,9656.1,60552,57.27,+27.3
+004,first_signoff,d83e5c4-dirty,signoff timing and layout,+25.5,0.0,+3.7,2,8,9810.2,60148,57.17,+32.6
+005,port_buffers,a3a38bd-dirty,signoff timing and layout,+27.6,0.0,+4.0,0,8,9864.7,59744,57.25,+44.0
+006,ungated_sram_clocks,5a5eb09-dirty,signoff timing layout and decks,+22.5,0.0,+4.9,0,8,9851.0,59962,57.23,+32.2
