@@ -6,8 +6,9 @@ export FLOW_DIR FLOW_THREADS
 
 RTL_FILES := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc
+FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan pins power scan place flow-images flow-check flow-check-test eqcheck
+.PHONY: synth floorplan pins power scan place cts route final gds layout-signoff flow-images flow-check flow-check-test eqcheck
 
 synth: $(FLOW_DIR)/synth/sgm_engine.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -15,6 +16,10 @@ pins: $(FLOW_DIR)/pins.odb
 power: $(FLOW_DIR)/power.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final/sgm_engine.gds
 
 # synthesis
 $(FLOW_DIR)/synth/sgm_engine.v: rtl/files.f $(RTL_FILES) constraints/sgm_engine.sdc tools/synth.tcl
@@ -29,6 +34,9 @@ $(FLOW_DIR)/pins.odb: $(FLOW_DIR)/floorplan.odb flow/pins.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/power.odb: $(FLOW_DIR)/pins.odb flow/power.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb flow/scan.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_CORNERS)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_CORNERS)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb flow/final.tcl $(FLOW_CORNERS)
 
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_DIR)/logs
@@ -38,9 +46,19 @@ $(FLOW_DIR)/%.odb:
 
 # each stage writes its DEF beside its database
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+$(FLOW_DIR)/final/sgm_engine.def $(FLOW_DIR)/final/sgm_engine.v: $(FLOW_DIR)/final.odb ;
+
+# layout merged with the kit's cell layouts in KLayout; the SRAMs have no layout in the kit and stay empty
+$(FLOW_DIR)/final/sgm_engine.gds: $(FLOW_DIR)/final/sgm_engine.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final/sgm_engine.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# timing and layout groups of the sign-off on the final layout, at most eight cores
+layout-signoff: $(FLOW_DIR)/final/sgm_engine.gds
+	signoff run $(SIGNOFF_CONFIG) --only timing,layout -j $(FLOW_THREADS) --out build/signoff/layout
 
 flow-images:
-	for stage in floorplan pins power scan place; do \
+	for stage in floorplan pins power scan place cts route final; do \
 	  QT_QPA_PLATFORM=offscreen FLOW_STAGE=$$stage openroad -no_init -exit flow/image.tcl \
 	    > $(FLOW_DIR)/logs/$$stage.image.log 2>&1 || exit 1; \
 	done
