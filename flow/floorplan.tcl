@@ -138,13 +138,13 @@ set x [expr {$x + $sram_step + $halo_x}]
 dict set bay_left upper_left $x
 set x [expr {$x + [dict get $bay_width upper_left] + $halo_x}]
 set column_x(2) $x
-set column_x(3) [expr {$x + $sram_step}]
-set x [expr {$x + 2 * $sram_step + $halo_x}]
+set column_x(3) [expr {$x + $sram_step + $site_width}]
+set x [expr {$x + 2 * $sram_step + $site_width + $halo_x}]
 dict set bay_left centre $x
 set x [expr {$x + [dict get $bay_width centre] + $halo_x}]
 set column_x(4) $x
-set column_x(5) [expr {$x + $sram_step}]
-set x [expr {$x + 2 * $sram_step + $halo_x}]
+set column_x(5) [expr {$x + $sram_step + $site_width}]
+set x [expr {$x + 2 * $sram_step + $site_width + $halo_x}]
 dict set bay_left upper_right $x
 set x [expr {$x + [dict get $bay_width upper_right] + $halo_x}]
 set column_x(6) $x
@@ -194,6 +194,26 @@ if {$gap < 14.0} {
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $least_bay
+
+# rows in the stack gaps
+# tapcell fills the row pieces under the gap blockages, where no cell may go, so those pieces and their taps go
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax] &&
+            [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax] &&
+            [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
 
 # plan
 set plan [open $report_dir/floorplan.plan w]

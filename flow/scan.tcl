@@ -168,7 +168,7 @@ close $chains
 
 # scan_en tree
 # the loads are cut by position, across x and y in turn, into as few groups as their fanout allows;
-# each group gets a buffer at its centre, leaves of up to 24 enables and trunks of up to 16 leaves
+# each group gets a buffer at its centre, leaves of up to 16 enables and trunks of up to 16 leaves
 proc split_by_place {items fanout axis} {
     set groups [expr {([llength $items] + $fanout - 1) / $fanout}]
     if {$groups <= 1} {
@@ -216,7 +216,7 @@ foreach iterm [$scan_en getITerms] {
         lappend enables $iterm
     }
 }
-set leaves [buffer_tree $block $scan_en $enables 24 $buffer scan_enable_leaf]
+set leaves [buffer_tree $block $scan_en $enables 16 $buffer scan_enable_leaf]
 set trunks [buffer_tree $block $scan_en $leaves 16 $buffer scan_enable_trunk]
 puts "scan: scan_en drives [llength $trunks] trunk buffers and [llength $leaves] leaf buffers"
 
