@@ -79,7 +79,8 @@ set bay_units {
     east {top}
 }
 set bay_faces {west 0 upper_left 2 centre 2 upper_right 2 east 0}
-set free_width [expr {$core_width - 6 * $site_width * ceil($sram_width / $site_width) - 8 * $halo_x}]
+# back-to-back columns stand one site apart, since the 14 nm that rounding to sites leaves breaks spacing
+set free_width [expr {$core_width - 6 * $site_width * ceil($sram_width / $site_width) - 2 * $site_width - 8 * $halo_x}]
 dict for {bay units} $bay_units {
     set area 0.0
     foreach unit $units {
@@ -192,8 +193,9 @@ if {$gap < 14.0} {
 }
 
 # taps
+# a bay held at the least width must keep its rows after the rounding of the macro edge, hence one site of slack
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $least_bay
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width [expr {$least_bay - $site_width}]
 
 # rows in the stack gaps
 # tapcell fills the row pieces under the gap blockages, where no cell may go, so those pieces and their taps go
