@@ -8,23 +8,23 @@ in six columns across the block, each facing the bay of the path unit that uses
 it, and the ``fakeram_256x64`` of the minima store stands in the centre bay.
 The scripts in ``flow/`` find every macro, port and unit by name and compute the
 places below from the synthesized netlist. The figures given here are those of
-the 16-lane netlist as of this writing. The outline is fixed at RTL freeze.
+the 16-lane netlist of the frozen RTL, and its outline is the block's.
 
 Outline
 -------
 
 The core holds the cells and the macros at a starting utilization of 53%.
-The cells of the netlist cover 6,982 um² and the macros 25,839 um² (nine of
+The cells of the netlist cover 7,181 um² and the macros 25,839 um² (nine of
 33.25 x 84 um and one of 16.72 x 42 um), so the core needs
 
 .. math::
 
-   A = \frac{6982 + 25839}{0.53} = 61\,926\ \text{um}^2 .
+   A = \frac{7181 + 25839}{0.53} = 62\,303\ \text{um}^2 .
 
-A 2:1 core of that area is 175.96 um high. It is rounded to 652 rows of 0.27 um,
-176.04 um, and its width to 6,520 sites of 0.054 um, 352.08 um. A margin of
-2.16 um on each side for the pins gives a die of 356.40 x 180.36 um. Taps bring
-the utilization at the floorplan to 53.3%.
+A 2:1 core of that area is 176.50 um high. It is rounded to 654 rows of 0.27 um,
+176.58 um, and its width to 6,540 sites of 0.054 um, 353.16 um. A margin of
+2.16 um on each side for the pins gives a die of 357.48 x 180.90 um, or
+64,668 um². Taps bring the utilization at the floorplan to about 53%.
 
 Two macros stack in one column only if the core is at least 168 um high, so a
 netlist whose area gives a lower core is stopped by the floorplan script.
@@ -46,27 +46,27 @@ columns, from west to east, follow the plan.
    * - 1
      - upper-left SRAMs 0 (north) and 1 (south)
      - MY, pins east
-     - 31.914
+     - 31.644
    * - 2
      - upper-left SRAM 2 (north), open slot south
      - R0, pins west
-     - 85.266
+     - 84.672
    * - 3
      - up SRAM 0 (north), open slot south
      - MY, pins east
-     - 118.530
+     - 117.990
    * - 4
      - up SRAMs 1 (north) and 2 (south)
      - R0, pins west
-     - 218.052
+     - 219.456
    * - 5
      - upper-right SRAM 0 (north), open slot south
      - MY, pins east
-     - 251.316
+     - 252.774
    * - 6
      - upper-right SRAMs 1 (north) and 2 (south)
      - R0, pins west
-     - 304.668
+     - 305.802
 
 Columns 2 and 3, and 4 and 5, stand back to back. Macros touch the north or
 the south edge of the core, since a row narrower than 14 um beside a macro gets
@@ -76,8 +76,9 @@ give the group bus and the path results a corridor of standard-cell rows from
 the west bay to the centre bay. The minima store sits on the south edge of the
 centre bay, pins west, towards that corridor.
 
-The gap between the two macros of a column is 176.04 − 2 × 84, less the snap of
-the north macro, or 8.02 um. It is under 14 um, so it is a placement blockage.
+The gap between the two macros of a column is 176.58 − 2 × 84, less the snap of
+the north macro, or 8.54 um. It is under 14 um, so it is a placement blockage,
+and the rows under it are removed with their taps.
 Rows around a macro are cut 2.16 um beside it and 1.08 um above and below.
 
 Each pin face carries the registers that capture the 256 read bits and launch
@@ -94,7 +95,8 @@ bay between two pin faces is at least 11.4 um wide. No bay is narrower than
 14 um, for the taps.
 
 The width left for bays is the core less six columns on the site grid and eight
-halos, 352.08 − 6 × 33.264 − 8 × 2.16 = 135.22 um. The east bay holds only the
+halos, and the site that parts each back-to-back pair,
+353.16 − 6 × 33.264 − 2 × 0.054 − 8 × 2.16 = 136.19 um. The east bay holds only the
 output registers and is held at the least width of 14 um, plus what rounding
 the other bays to the site grid leaves over. The other bays
 share the rest in proportion to the cell area of the units they hold, so that
@@ -176,13 +178,17 @@ Power grid
 ----------
 
 The cells take their supply from M1 and M2 rails on every row. Straps on M5
-(0.12 um, pitch 10.8 um), M6 (0.288 um, pitch 10.8 um) and M7 (0.544 um,
+(0.12 um, pitch 5.4 um), M6 (0.288 um, pitch 10.8 um) and M7 (0.544 um,
 pitch 21.6 um) join them to the top layers, and the M5 straps that pass over a
 macro feed its M4 supply bars. M8 and M9 carry only supply, 1.6 um straps at
 a pitch of 21.6 um, and are the block's supply pins.
 
-The straps over a macro column take four M5 tracks of every 225, six M6 tracks
-of every 169 and ten M7 tracks of every 338, so more than 90% of the tracks on
+The M5 pitch is set by the drop along the thin M2 rails between two feeds.
+At 10.8 um run 006 read 3.49% of drop, over the limit, beside the densest
+cells at the pin face of column 4, and halving the pitch shortens every rail
+segment by half. The straps over a macro column take four M5 tracks of every
+113, six M6 tracks
+of every 169 and ten M7 tracks of every 338, so about 90% of the tracks on
 M5 to M7 stay free for the traffic that crosses the columns. Signals route on
 M2 to M7.
 
@@ -190,19 +196,20 @@ The vias between M6 and M7 stand at a cut pitch of 0.078 um and those between
 M8 and M9 at 0.114 um, because the default arrays break the kit's cut spacing
 there. The kit gives M8 and M9 no resistance, so the flow sets 8.4 and
 8.9 mohm/um for them. The drop at the 3% limit, with 6 mW for each 256x256
-macro and 1 mW for the 256x64, is judged at sign-off and has not been run yet.
+macro and 1 mW for the 256x64, is judged at sign-off; the runs in ``runs/``
+give its figures.
 
 Scan
 ----
 
 Every flop becomes an ``SDFHx1`` of its own threshold after the floorplan. After a
-first placement the 13,390 flops on ``clk`` are cut by position from west to
-east into 16 chains of 836 to 838 flops, and the 155 flops on ``hclk`` form
+first placement the 14,041 flops on ``clk`` are cut by position from west to
+east into 16 chains of 877 to 879 flops, and the 155 flops on ``hclk`` form
 chain 16. Each chain runs down the west half of its slice and back up the east
 half, so that it starts and ends near its pins on the north edge. A
 synchronizer's first stage is always followed in its chain by its second
 stage, so no chain ends on a first stage. ``scan_en`` reaches the flops and the
-clock gates through a tree of ``BUFx4``, leaves of up to 24 enables in a grid
+clock gates through a tree of ``BUFx4``, leaves of up to 16 enables in a grid
 over the core and trunks of up to 16 leaves.
 
 Placement
@@ -374,11 +381,11 @@ On this layout the sign-off reads setup at SS 93.1 ps and hold at FF 10.7 ps
 in hand, with 29.5 ps of clock skew and the port registers 19.4 ps apart. Its
 open items are listed with the runs in ``runs/``.
 
-The eight markers stand on M1 to M4 between the back-to-back SRAMs of columns
-2 and 3 and of columns 4 and 5. The column width is rounded up to the site
-grid, from 33.25 to 33.264 um, so the two macros stand 14 nm apart, closer
-than the spacing rule allows between their obstructions. The router's checker
-in the sign-off does not count them.
+The eight markers of runs 003 to 006 stood on M1 to M4 between the
+back-to-back SRAMs of columns 2 and 3 and of columns 4 and 5. The column width
+was rounded up to the site grid, from 33.25 to 33.264 um, so the two macros
+stood 14 nm apart, closer than the spacing rule allows between their
+obstructions. The pairs now stand one site further apart, 68 nm.
 
 Every row is then filled with filler cells of its neighbours' threshold
 implant. Decap cells are left out, since after routing they can break spacing

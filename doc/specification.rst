@@ -370,3 +370,27 @@ for the horizontal path, 7,500 for the cost unit, 6,800 for the check, 2,600
 for the sum and winners, 2,300 for the stream input, 1,300 for the minima
 store and 860 for the configuration. The check is over the plan's estimate of
 4,500 because of its 66-slot result line.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 98fd45a, after all eleven bench runs passed at 16
+and 24 lanes, coverage reached its bars and the mutants were caught, and the
+routed layout met setup at SS and hold at FF. A later change of the RTL needs
+a reason from a report, a review or a failing test. The outline follows from
+the frozen netlist at 53% starting utilization, as :doc:`floorplan` derives
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 357.48 x 180.90 um, 64,668 um²
+   * - core
+     - 353.16 x 176.58 um, 62,361 um²
+   * - aspect ratio
+     - 2.0, long side west to east
+   * - starting utilization
+     - 53%, cells 7,181 um² and macros 25,839 um²
