@@ -32,7 +32,7 @@ ci-signoff:
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci-flow: place flow-check flow-check-test eqcheck early
+ci-flow: place flow-check flow-check-test equivalence early
 
 ci: model-test ci-signoff ci-flow
 
