@@ -8,7 +8,7 @@ RTL_FILES := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan pins power scan place cts route final gds layout-signoff flow-images flow-check flow-check-test eqcheck
+.PHONY: synth floorplan pins power scan place cts route final gds layout-signoff flow-images flow-check flow-check-test equivalence
 
 synth: $(FLOW_DIR)/synth/sgm_engine.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -75,7 +75,7 @@ flow-check-test: $(FLOW_DIR)/place.odb
 # the checker refuses paths through links and inputs in its working folder, so it runs in the resolved folder
 EQCHECK_DIR = $(realpath $(FLOW_DIR))/eqcheck
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-eqcheck: $(FLOW_DIR)/synth/sgm_engine.v
+equivalence: $(FLOW_DIR)/synth/sgm_engine.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in/libs
 	cp -r $(FLOW_DIR)/synth/reference.v $(FLOW_DIR)/synth/reference.v.boxes $(FLOW_DIR)/synth/sgm_engine.v \
