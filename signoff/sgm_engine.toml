@@ -84,8 +84,13 @@ reason = "held stable by the apply handshake and the reload, and taken only thro
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[31:27]"]
+names = ["ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "SEQ and NONSEQ are handled alike, and no register has bits 31 to 27"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register has bits 31 to 27, which read 0 as the register map gives"
 
 [[allow]]
 what = "unread_input"
