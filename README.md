@@ -21,56 +21,46 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 
 ## Targets and results
 
-Figures come from the bench on commit 421e049 (`make ci`), and from layout
-run 006 (`runs/006_ungated_sram_clocks.rst`), made on the tree of commit
-5a5eb09 with the clock tree, routing and finish scripts of commit 6f80806.
-Run 006 was signed off with `signoff run --only timing,layout` and then the
-decks; the whole `make signoff` has not been run in one piece yet.
+The figures come from layout run 007 (`runs/007_whole_signoff.rst`), built at
+commit 421e049, and from its whole sign-off, `signoff run
+signoff/sgm_engine.toml`, whose only misses were items since mended in the
+configuration (see Status). The bench figures are the sign-off's own.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +93.1 ps at SS | run 006, sign-off |
-| hold | at SS and FF | +10.7 ps at FF | run 006, sign-off |
-| fabric clock | 2.5 ns | met in the same run | run 006, sign-off |
-| horizontal loop | reported with each routed run | +32.2 ps at SS (flow's figure) | run 006 |
-| throughput | at least 166 Mpixel/s | 198 Mpixel/s (6 cycles a pixel) | bench, workload |
-| latency | constant, at most 448 cycles | 420 cycles, spread 0 | bench, workload |
-| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | bench, workload |
-| cells as placed | about 52,000 | 49,814 placed, 59,962 routed (taps aside) | CI placement, run 006 |
-| SLVT | at most 32% of cells | 14.2% | run 006 |
-| outline | about 2:1, 53% at start | 357.48 x 180.90 um die, 53% at floorplan, 57.2% routed | floorplan, run 006 |
-| clock skew, port registers | port registers within 30 ps of the mean | skew 29.5 ps, port skew 19.4 ps | run 006, sign-off |
-| routing | signals to M7, supply on M8 and M9 | routed, 0 opens, 0 router violations | run 006, sign-off |
-| static IR drop | at most 3% per rail | 3.49% VDD, 3.38% VSS (miss) | run 006, sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 006, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | `make ci`, sign-off |
-| coverage | 90% of lines and branches | pass | sign-off, coverage |
-| equivalence | netlist equal to the RTL | synthesized netlist proved equal | `make ci` |
+| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +114.7 ps at SS | run 007, sign-off |
+| hold | at SS and FF | +11.5 ps at FF, +30.1 ps at SS | run 007, sign-off |
+| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes | run 007, sign-off |
+| horizontal loop | reported with each routed run | +38.9 ps at SS (flow's figure) | run 007 |
+| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 007, sign-off |
+| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 007, sign-off bench |
+| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 007, sign-off bench |
+| cells as placed | about 52,000 | 49,814 placed before the tree, 59,983 routed (taps aside) | CI placement, run 007 |
+| SLVT | at most 32% of cells | 12.2% | run 007, `make targets` |
+| outline | about 2:1, 53% at start | 357.48 x 180.90 um die, 53% at floorplan, 57.2% routed | run 007 |
+| port registers | within 30 ps of the mean arrival | 16.5 ps, clock skew 31.5 ps | run 007, sign-off |
+| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations | run 007, sign-off |
+| static IR drop | at most 3% per rail | 2.07% | run 007, sign-off |
+| power | on the sustained workload | 126.5 mW at TT (estimate: SRAM views are typical only) | run 007, sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 007, sign-off |
+| coverage | 90% of lines and branches | 100% and 99.3% | run 007, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 85% | run 007, sign-off |
+| equivalence | final netlist equal to the RTL | pass | run 007, sign-off |
+| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 007, `make netlist-checks` |
 
 ## Status
 
-The design is **not signed off**. CI passes: lock, design, bench, coverage and
-mutants, the flow through placement with its floorplan check, equivalence of
-the synthesized netlist, and the early sign-off of the placed layout.
-
-Closed: the specification and review table, the reference model, the RTL at
-full size (16 lanes, 24 supported), the bench with its eleven runs, the
-constraints of both modes, the floorplan, scan, clock tree, routing and GDS,
-and timing at SS and FF on the routed layout.
-
-Open, each listed in `signoff/pending` with its figure:
-
-- static IR drop over 3% in run 006; the M5 strap pitch was halved for it,
-  and run 007 is to show the effect;
-- taps inside the stack-gap blockages and 15 scan-enable pins 0.7 ps over the
-  slew limit in run 006, both mended in the scripts since;
-- the whole `make signoff` in one piece, with gate simulation, equivalence of
-  the final netlist, structure and crossings, which have not been run on a
-  routed layout;
-- `runs/signoff.csv`, which needs a whole run with `--record`.
+The design is **not signed off** yet. Run 007's whole sign-off passed 24
+checks. Its misses were all in the configuration: the structure check wants
+the unused AHB bits 31 to 27 named one by one, three pending rows had been
+closed by the run itself, and `runs/signoff.csv` had no row. The first two are
+mended in commit 93fbbb7. The record needs a whole run with `--record`, which
+stands in `signoff/pending` until it is committed.
 
 RTL freeze is declared at commit 98fd45a (the RTL has not changed since), with
-the outline of [doc/floorplan.rst](doc/floorplan.rst).
+the outline of [doc/floorplan.rst](doc/floorplan.rst). Two router markers
+remain between back-to-back SRAMs, which the sign-off does not count; they are
+the next layout change.
 
 ## Using it
 
