@@ -6,3 +6,4 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 005,port_buffers,a3a38bd-dirty,signoff timing and layout,+27.6,0.0,+4.0,0,8,9864.7,59744,57.25,+44.0
 006,ungated_sram_clocks,5a5eb09-dirty,signoff timing layout and decks,+22.5,0.0,+4.9,0,8,9851.0,59962,57.23,+32.2
 007,whole_signoff,421e049,whole sign-off,+17.5,0.0,+4.9,0,2,9831.1,59983,57.20,+38.9
+008,recorded_signoff,93fbbb7,whole sign-off with --record,+17.5,0.0,+4.9,0,2,9831.1,59983,57.20,+38.9

@@ -50,17 +50,18 @@ configuration (see Status). The bench figures are the sign-off's own.
 
 ## Status
 
-The design is **not signed off** yet. Run 007's whole sign-off passed 24
-checks. Its misses were all in the configuration: the structure check wants
-the unused AHB bits 31 to 27 named one by one, three pending rows had been
-closed by the run itself, and `runs/signoff.csv` had no row. The first two are
-mended in commit 93fbbb7. The record needs a whole run with `--record`, which
-stands in `signoff/pending` until it is committed.
+The design is **not signed off** yet. The recorded whole sign-off of run 008
+(`runs/008_recorded_signoff.rst`, commit 93fbbb7, on the layout of run 007)
+passed 28 checks and failed only the record, whose pending row was still
+listed while that run wrote `runs/signoff.csv`. The file is committed and the
+row removed, so `signoff/pending` is empty, but no whole run has been made
+since. The next work is one `make signoff` from a clean checkout, which
+rebuilds the layout, runs the command and the project's own checks.
 
 RTL freeze is declared at commit 98fd45a (the RTL has not changed since), with
 the outline of [doc/floorplan.rst](doc/floorplan.rst). Two router markers
-remain between back-to-back SRAMs, which the sign-off does not count; they are
-the next layout change.
+remain on M4 between back-to-back SRAMs 68 nm apart, which the sign-off does
+not count; they are the next layout change.
 
 ## Using it
 
@@ -91,6 +92,6 @@ and the step that each runs. The ASAP7 platform is read from
 | `constraints/` | the SDC of both modes |
 | `flow/` | layout scripts by stage, checks of the layout and targets |
 | `tools/` | synthesis script and make includes that call the tools |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table and records of the layout runs, sign-off excerpts |
 | `doc/` | specification and reference documents |
