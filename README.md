@@ -54,7 +54,7 @@ The design is **not signed off** yet. The recorded whole sign-off of run 008
 (`runs/008_recorded_signoff.rst`, commit 93fbbb7, on the layout of run 007)
 passed 28 checks and failed only the record, whose pending row was still
 listed while that run wrote `runs/signoff.csv`. The file is committed and the
-row removed, so `signoff/pending` is empty, but no whole run has been made
+row removed, so nothing is pending, but no whole run has been made
 since. The next work is one `make signoff` from a clean checkout, which
 rebuilds the layout, runs the command and the project's own checks.
 
