@@ -2,7 +2,8 @@ FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
 LANES ?= 16
 PYTHON ?= python3
-export FLOW_DIR FLOW_THREADS
+FLOW_HOOKS ?= tools/pnr_hooks.tcl
+export FLOW_DIR FLOW_THREADS FLOW_HOOKS
 
 RTL_FILES := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc
