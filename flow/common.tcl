@@ -12,6 +12,19 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 set_thread_count $threads
 
+# the place-and-route tool's own commands, from the file that FLOW_HOOKS names; without it the
+# scripts run on OpenROAD's commands alone: no sign-off aim, no routability estimate, no skew bound
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+} else {
+    proc flow_aim_at_signoff {} {}
+    proc flow_aim {} { return "" }
+    proc flow_aim_off {} {}
+    proc flow_aim_restore {aim} {}
+    proc flow_routability {report_file} { return unchecked }
+    proc flow_tree_options {} { return {} }
+}
+
 proc read_libraries {} {
     global platform_dir
     set lib_dir $platform_dir/lib/NLDM
@@ -78,13 +91,13 @@ proc report_stage {stage} {
     puts $summary "worst_slack_ps [format %.1f $worst]"
     puts $summary "wns_ps [format %.1f [expr {min(0.0, $worst)}]]"
     puts $summary "tns_ps [format %.1f [total_negative_slack -max]]"
-    set aim [get_signoff_aim]
+    set aim [flow_aim]
     if {$aim ne ""} {
-        set_signoff_aim -off
+        flow_aim_off
         set plain [worst_slack -max]
         puts $summary "plain_wns_ps [format %.1f [expr {min(0.0, $plain)}]]"
         puts $summary "plain_tns_ps [format %.1f [total_negative_slack -max]]"
-        set_signoff_aim {*}$aim
+        flow_aim_restore $aim
     }
     report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $report_dir/$stage.paths
     report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $report_dir/$stage.endpoints
@@ -132,7 +145,7 @@ proc report_stage {stage} {
 
     # routing estimate, once the cells stand
     if {$placed} {
-        set routable [check_routability -allow_congestion -report_file $report_dir/$stage.congestion]
+        set routable [flow_routability $report_dir/$stage.congestion]
         puts $summary "routable $routable"
     }
     close $summary

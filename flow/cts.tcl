@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 
 # trees for clk and hclk
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} -max_skew 40
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} {*}[flow_tree_options]
 
 # each macro gets a twin of the leaf buffer nearest its clock pin, fed from the net one level above that leaf;
 # the SRAMs then see their clock one buffer ahead of the registers, which eases the 50 ps of hold that their

@@ -49,7 +49,7 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 read_constraints
-set_signoff_aim
+flow_aim_at_signoff
 
 # macro columns
 set sram [[ord::get_db] findMaster fakeram7_256x256]
