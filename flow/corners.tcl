@@ -7,7 +7,10 @@ proc read_corner_libraries {} {
     define_corners slow fast
     foreach {corner kit_corner} {slow SS fast FF} {
         foreach vt {LVT RVT SLVT} {
-            foreach file [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${kit_corner}_nldm_*.lib.gz]] {
+            # one file a family, the earliest, as the platform's own lists give; RVT at FF has a second SIMPLE
+            # library of a later date, whose delays would otherwise replace the first one's
+            foreach family {AO INVBUF OA SIMPLE} {
+                set file [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${kit_corner}_nldm_*.lib.gz]] 0]
                 read_liberty -corner $corner $file
             }
             read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]

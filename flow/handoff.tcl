@@ -8,8 +8,9 @@ file mkdir $handoff_dir
 if {$view eq "SS" || $view eq "FF"} {
     set lib_dir $platform_dir/lib/NLDM
     foreach vt {LVT RVT SLVT} {
-        foreach file [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${view}_nldm_*.lib.gz]] {
-            read_liberty $file
+        # one file a family, the earliest, as the platform's own lists give
+        foreach family {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${view}_nldm_*.lib.gz]] 0]
         }
         read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${view}_nldm_*.lib]
     }
