@@ -50,7 +50,7 @@ columns, from west to east, follow the plan.
    * - 2
      - upper-left SRAM 2 (north), open slot south
      - R0, pins west
-     - 84.672
+     - 84.618
    * - 3
      - up SRAM 0 (north), open slot south
      - MY, pins east
@@ -58,7 +58,7 @@ columns, from west to east, follow the plan.
    * - 4
      - up SRAMs 1 (north) and 2 (south)
      - R0, pins west
-     - 219.456
+     - 219.402
    * - 5
      - upper-right SRAM 0 (north), open slot south
      - MY, pins east
@@ -66,7 +66,7 @@ columns, from west to east, follow the plan.
    * - 6
      - upper-right SRAMs 1 (north) and 2 (south)
      - R0, pins west
-     - 305.802
+     - 305.748
 
 Columns 2 and 3, and 4 and 5, stand back to back. Macros touch the north or
 the south edge of the core, since a row narrower than 14 um beside a macro gets
@@ -95,8 +95,8 @@ bay between two pin faces is at least 11.4 um wide. No bay is narrower than
 14 um, for the taps.
 
 The width left for bays is the core less six columns on the site grid and eight
-halos, and the site that parts each back-to-back pair,
-353.16 − 6 × 33.264 − 2 × 0.054 − 8 × 2.16 = 136.19 um. The east bay holds only the
+halos, and the two sites that part each back-to-back pair,
+353.16 − 6 × 33.264 − 2 × 0.108 − 8 × 2.16 = 136.08 um. The east bay holds only the
 output registers and is held at the least width of 14 um, plus what rounding
 the other bays to the site grid leaves over. The other bays
 share the rest in proportion to the cell area of the units they hold, so that
@@ -111,24 +111,24 @@ each bay is about equally full.
      - width (um)
    * - west
      - stream input, cost
-     - 1,588
-     - 27.59
+     - 1,605
+     - 27.32
    * - upper-left
      - ``upper_left`` path
-     - 909
-     - 15.77
+     - 907
+     - 15.39
    * - centre
      - ``up`` path, horizontal path, sum and winners, check, minima store,
        configuration
-     - 3,565
-     - 61.94
+     - 3,752
+     - 63.83
    * - upper-right
      - ``upper_right`` path
-     - 909
-     - 15.77
+     - 907
+     - 15.39
    * - east
      - output registers
-     - 11
+     - 10
      - 14.15
 
 Pins
@@ -385,7 +385,12 @@ The eight markers of runs 003 to 006 stood on M1 to M4 between the
 back-to-back SRAMs of columns 2 and 3 and of columns 4 and 5. The column width
 was rounded up to the site grid, from 33.25 to 33.264 um, so the two macros
 stood 14 nm apart, closer than the spacing rule allows between their
-obstructions. The pairs now stand one site further apart, 68 nm.
+obstructions. Run 007 set the pairs one site further apart, 68 nm, which left
+two markers on M4: the macros' M4 obstructions are wide metal, which needs
+72 nm to its neighbours. The pairs now stand two sites apart, 122 nm, and the
+upper-left and upper-right bays give up one site each, since their width
+comes from the free width that the columns leave. Routed so, the layout has
+no router markers (run 009).
 
 Every row is then filled with filler cells of its neighbours' threshold
 implant. Decap cells are left out, since after routing they can break spacing

@@ -79,8 +79,10 @@ set bay_units {
     east {top}
 }
 set bay_faces {west 0 upper_left 2 centre 2 upper_right 2 east 0}
-# back-to-back columns stand one site apart, since the 14 nm that rounding to sites leaves breaks spacing
-set free_width [expr {$core_width - 6 * $site_width * ceil($sram_width / $site_width) - 2 * $site_width - 8 * $halo_x}]
+# back-to-back columns stand two sites apart: the macros' M4 obstructions are wide metal, which needs 72 nm,
+# and one site leaves 68 nm
+set pair_gap [expr {2 * $site_width}]
+set free_width [expr {$core_width - 6 * $site_width * ceil($sram_width / $site_width) - 2 * $pair_gap - 8 * $halo_x}]
 dict for {bay units} $bay_units {
     set area 0.0
     foreach unit $units {
@@ -139,13 +141,13 @@ set x [expr {$x + $sram_step + $halo_x}]
 dict set bay_left upper_left $x
 set x [expr {$x + [dict get $bay_width upper_left] + $halo_x}]
 set column_x(2) $x
-set column_x(3) [expr {$x + $sram_step + $site_width}]
-set x [expr {$x + 2 * $sram_step + $site_width + $halo_x}]
+set column_x(3) [expr {$x + $sram_step + $pair_gap}]
+set x [expr {$x + 2 * $sram_step + $pair_gap + $halo_x}]
 dict set bay_left centre $x
 set x [expr {$x + [dict get $bay_width centre] + $halo_x}]
 set column_x(4) $x
-set column_x(5) [expr {$x + $sram_step + $site_width}]
-set x [expr {$x + 2 * $sram_step + $site_width + $halo_x}]
+set column_x(5) [expr {$x + $sram_step + $pair_gap}]
+set x [expr {$x + 2 * $sram_step + $pair_gap + $halo_x}]
 dict set bay_left upper_right $x
 set x [expr {$x + [dict get $bay_width upper_right] + $halo_x}]
 set column_x(6) $x
