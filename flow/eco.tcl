@@ -1,0 +1,92 @@
+source flow/corners.tcl
+source flow/clock_report.tcl
+set ::clock_tree_built 1
+open_corner_stage route
+
+# ECO on the routed database
+# repair sees the extracted wires of the routed stage; only the nets whose cells were added, resized or moved lose
+# their wires, so that detailed routing redoes those alone and the rest of the layout stands
+read_spef $flow_dir/route.spef
+set block [ord::get_db_block]
+
+# each cell's master and place, and each net's pins
+proc layout_snapshot {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+set setup_before [worst_slack -max]
+set hold_before [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+set changed_nets {}
+
+if {$setup_before < 0.0 || $hold_before < 0.0} {
+    lassign [layout_snapshot $block] cells_before nets_before
+
+    global_route -start_incremental
+    repair_timing -setup -skip_buffer_removal -setup_margin 3
+    repair_timing -hold
+    detailed_placement
+
+    # nets to reroute: new or changed pin lists, and every net on a cell that is new, resized or moved
+    lassign [layout_snapshot $block] cells_after nets_after
+    set touched_cells {}
+    dict for {name place} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+            dict set touched_cells $name 1
+        }
+    }
+    dict for {name pins} $nets_after {
+        set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+        if {!$touched} {
+            foreach pin $pins {
+                if {[dict exists $touched_cells [lindex $pin 0]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched} {
+            lappend changed_nets $name
+        }
+    }
+    foreach name $changed_nets {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    set_thread_count $threads
+    detailed_route -output_drc $report_dir/eco.drc -droute_end_iter 64 -verbose 1
+} else {
+    file copy -force $report_dir/route.drc $report_dir/eco.drc
+}
+
+save_stage eco
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/eco.spef
+read_spef $flow_dir/eco.spef
+report_routed_timing eco
+report_routed_layout eco $report_dir/eco.drc
+report_clock_tree eco $report_dir/eco.summary
+set summary [open $report_dir/eco.summary a]
+puts $summary "eco_setup_before_ps [format %.1f $setup_before]"
+puts $summary "eco_hold_before_ps [format %.1f $hold_before]"
+puts $summary "eco_rerouted_nets [llength $changed_nets]"
+close $summary
