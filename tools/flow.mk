@@ -9,7 +9,7 @@ RTL_FILES := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan pins power scan place cts route final gds layout-signoff flow-images flow-check flow-check-test equivalence
+.PHONY: synth floorplan pins power scan place cts route eco final gds layout-signoff flow-images flow-check flow-check-test equivalence
 
 synth: $(FLOW_DIR)/synth/sgm_engine.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -19,6 +19,7 @@ scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final/sgm_engine.gds
 
@@ -37,7 +38,8 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb flow/scan.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb flow/place.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_CORNERS)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_CORNERS)
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb flow/final.tcl $(FLOW_CORNERS)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_CORNERS)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/final.tcl $(FLOW_CORNERS)
 
 $(FLOW_DIR)/%.odb:
 	mkdir -p $(FLOW_DIR)/logs
@@ -59,7 +61,7 @@ layout-signoff: $(FLOW_DIR)/final/sgm_engine.gds
 	signoff run $(SIGNOFF_CONFIG) --only timing,layout -j $(FLOW_THREADS) --out build/signoff/layout
 
 flow-images:
-	for stage in floorplan pins power scan place cts route final; do \
+	for stage in floorplan pins power scan place cts route eco final; do \
 	  QT_QPA_PLATFORM=offscreen FLOW_STAGE=$$stage openroad -no_init -exit flow/image.tcl \
 	    > $(FLOW_DIR)/logs/$$stage.image.log 2>&1 || exit 1; \
 	done
