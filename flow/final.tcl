@@ -1,7 +1,7 @@
 source flow/corners.tcl
 source flow/clock_report.tcl
 set ::clock_tree_built 1
-open_corner_stage route
+open_corner_stage eco
 
 # fill
 # each gap takes a filler of its neighbours' threshold implant, so all three are offered; decap cells are left
@@ -22,5 +22,5 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/final.spef
 read_spef $flow_dir/final.spef
 report_routed_timing final
-report_routed_layout final $report_dir/route.drc
+report_routed_layout final $report_dir/eco.drc
 report_clock_tree final $report_dir/final.summary
