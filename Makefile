@@ -2,6 +2,8 @@ PYTHON ?= python3
 LANES ?= 16
 SIGNOFF_CONFIG := signoff/sgm_engine.toml
 SIGNOFF_JOBS ?= 8
+# --record after a change that moves the main figures, so that the run writes runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test model-test cases bench bench-four-state ci ci-signoff ci-flow early signoff targets targets-test clean
 
@@ -45,7 +47,7 @@ targets-test:
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks
 signoff: gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
 	  echo $$? > build/signoff/sgm_engine.status
 	$(MAKE) netlist-checks targets targets-test
 	test "$$(cat build/signoff/sgm_engine.status)" = 0
