@@ -114,6 +114,11 @@ Checks of every run
      - ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` 0 from
        the second edge that samples ``hresetn`` low, and the register model
        returns to the reset values at the fourth
+   * - minima store reads
+     - the model of the 256x64 SRAM (``tb/models/fakeram_256x64.sv``) stops
+       the run with an error when a read returns a word that no write has set
+       since the start of the simulation, since the block reads a column's
+       minima only in the row after the one that wrote them
 
 Runs
 ----
@@ -221,6 +226,37 @@ every run prints ``FIGURE cycles``.
 
 The throughput follows from ``cycles_per_pixel`` and the clock period. At
 0.8417 ns and 6 cycles per pixel it is 198 Mpixel/s.
+
+Mutants
+-------
+
+The sign-off plants mutants in the RTL and runs the bench on each. A whole
+run in ``runs/`` gives the figures; the survivors and the reasoning about
+them stand here.
+
+Before the minima store check of the table above, three control mutants
+survived, all of them extra or stale SRAM traffic that no result shows:
+
+* ``rtl/sgm_minima_store.sv:81``, ``~ann_change_first_row`` stuck at 1, and
+  the same line with ``~ann_change_last_col`` stuck at 1. The store then also
+  reads on the first row of a stripe and at the last column. The first row
+  uses no minima from above and the last column no upper-right neighbour,
+  and the next read overwrites the captured word before any use, so the
+  results are the same; only the SRAM is enabled more often. With the minima
+  store check, both mutants read words never written and fail the run; a
+  mutants-only sign-off run on the bench with the check (``signoff run
+  signoff/sgm_engine.toml --only mutants``) caught both in the run ``ahb``,
+  and control mutants rose from 85% to 95%.
+* ``rtl/sgm_path_horizontal.sv:130``, the reset of ``disp_announce`` taken
+  away. This one still survives. ``disp_announce`` is a seven-stage shift
+  register fed by ``ann_disp_valid``, which the same reset clears at its
+  first edge. Without its own reset the register goes on shifting during the
+  reset, takes at most one stale 1 at the first edge and zeros after it, and
+  is empty after eight edges. The specification holds each reset low for at
+  least eight cycles, so the register is empty at the release either way and
+  no legal stimulus tells the two apart. A reset of seven cycles or fewer
+  would show it, and is outside the specification. This is reasoning, not a
+  proof, and is listed as a weakness.
 
 Running the bench
 -----------------
