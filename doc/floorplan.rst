@@ -390,7 +390,7 @@ two markers on M4: the macros' M4 obstructions are wide metal, which needs
 72 nm to its neighbours. The pairs now stand two sites apart, 122 nm, and the
 upper-left and upper-right bays give up one site each, since their width
 comes from the free width that the columns leave. Routed so, the layout has
-no router markers (run 009).
+no router markers (run 010).
 
 Every row is then filled with filler cells of its neighbours' threshold
 implant. Decap cells are left out, since after routing they can break spacing

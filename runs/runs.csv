@@ -7,3 +7,4 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 006,ungated_sram_clocks,5a5eb09-dirty,signoff timing layout and decks,+22.5,0.0,+4.9,0,8,9851.0,59962,57.23,+32.2
 007,whole_signoff,421e049,whole sign-off,+17.5,0.0,+4.9,0,2,9831.1,59983,57.20,+38.9
 008,recorded_signoff,93fbbb7,whole sign-off with --record,+17.5,0.0,+4.9,0,2,9831.1,59983,57.20,+38.9
+009,clean_signoff,5262646,make signoff from a clean checkout,+17.5,0.0,+4.9,0,2,9831.1,59983,57.20,+38.9

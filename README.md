@@ -21,47 +21,65 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 
 ## Targets and results
 
-The figures come from layout run 007 (`runs/007_whole_signoff.rst`), built at
-commit 421e049, and from its whole sign-off, `signoff run
-signoff/sgm_engine.toml`, whose only misses were items since mended in the
-configuration (see Status). The bench figures are the sign-off's own.
+The figures come from run 009 (`runs/009_clean_signoff.rst`): one
+`make signoff` from a clean checkout of commit 5262646, which rebuilt the
+layout of run 007 (`runs/007_whole_signoff.rst`) and ran the whole sign-off,
+`signoff run signoff/sgm_engine.toml`, to SIGNOFF PASS, then the project's
+own checks. The bench figures are the sign-off's own.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +114.7 ps at SS | run 007, sign-off |
-| hold | at SS and FF | +11.5 ps at FF, +30.1 ps at SS | run 007, sign-off |
-| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes | run 007, sign-off |
-| horizontal loop | reported with each routed run | +38.9 ps at SS (flow's figure) | run 007 |
-| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 007, sign-off |
-| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 007, sign-off bench |
-| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 007, sign-off bench |
-| cells as placed | about 52,000 | 49,814 placed before the tree, 59,983 routed (taps aside) | CI placement, run 007 |
-| SLVT | at most 32% of cells | 12.2% | run 007, `make targets` |
-| outline | about 2:1, 53% at start | 357.48 x 180.90 um die, 53% at floorplan, 57.2% routed | run 007 |
-| port registers | within 30 ps of the mean arrival | 16.5 ps, clock skew 31.5 ps | run 007, sign-off |
-| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations | run 007, sign-off |
-| static IR drop | at most 3% per rail | 2.07% | run 007, sign-off |
-| power | on the sustained workload | 126.5 mW at TT (estimate: SRAM views are typical only) | run 007, sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 007, sign-off |
-| coverage | 90% of lines and branches | 100% and 99.3% | run 007, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 85% | run 007, sign-off |
-| equivalence | final netlist equal to the RTL | pass | run 007, sign-off |
-| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 007, `make netlist-checks` |
+| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +114.7 ps at SS | run 009, sign-off |
+| hold | at SS and FF | +11.5 ps at FF, +30.1 ps at SS | run 009, sign-off |
+| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes | run 009, sign-off |
+| horizontal loop | reported with each routed run | +38.9 ps at SS (flow's figure) | run 009 |
+| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 009, sign-off |
+| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 009, sign-off bench |
+| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 009, sign-off bench |
+| cells as placed | about 52,000 | 49,814 placed before the tree, 59,983 routed (taps aside) | CI placement, run 009 |
+| SLVT | at most 32% of cells | 12.2% | run 009, `make targets` |
+| outline | about 2:1, 53% at start | 357.48 x 180.90 um die, 53% at floorplan, 57.2% routed | run 009 |
+| port registers | within 30 ps of the mean arrival | 16.5 ps, clock skew 31.5 ps | run 009, sign-off |
+| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations | run 009, sign-off |
+| static IR drop | at most 3% per rail | 2.07% | run 009, sign-off |
+| power | on the sustained workload | 126.5 mW at TT (estimate: SRAM views are typical only) | run 009, sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 009, sign-off |
+| coverage | 90% of lines and branches | 100% and 99.3% | run 009, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 85% | run 009, sign-off |
+| equivalence | final netlist equal to the RTL | pass | run 009, sign-off |
+| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 009, `make netlist-checks` |
 
 ## Status
 
-The design is **not signed off** yet. The recorded whole sign-off of run 008
-(`runs/008_recorded_signoff.rst`, commit 93fbbb7, on the layout of run 007)
-passed 28 checks and failed only the record, whose pending row was still
-listed while that run wrote `runs/signoff.csv`. The file is committed and the
-row removed, so nothing is pending, but no whole run has been made
-since. The next work is one `make signoff` from a clean checkout, which
-rebuilds the layout, runs the command and the project's own checks.
+The layout of commit 5262646 is **signed off**: run 009, one `make signoff`
+from a clean checkout in 50 minutes, ended in SIGNOFF PASS (29 checks passed;
+frozen, rebuilt, antenna, levels and faults not applicable), and the scan
+shift, four-state reset and target checks passed on its final netlist. RTL
+freeze is declared at commit 98fd45a (the RTL has not changed since), with
+the outline of [doc/floorplan.rst](doc/floorplan.rst).
 
-RTL freeze is declared at commit 98fd45a (the RTL has not changed since), with
-the outline of [doc/floorplan.rst](doc/floorplan.rst). Two router markers
-remain on M4 between back-to-back SRAMs 68 nm apart, which the sign-off does
-not count; they are the next layout change.
+The commits after 5262646 change the layout flow: the router's own commands
+sit behind procedures of `tools/pnr_hooks.tcl`, the back-to-back SRAM columns
+stand two sites apart (the two M4 markers of run 009, which the sign-off does
+not count, go), and an ECO stage repairs the routed database. Their layout
+has not yet been through a whole sign-off, so the figures above stay those
+of run 009 until it has.
+
+Open weaknesses, none of which the sign-off fails: the rtl check rests on
+20,000 random cycles for 80 of 45,116 compare points; one control mutant
+survives, the reset of `disp_announce`, which the eight-cycle minimum reset
+hides (reasoning in [doc/verification.rst](doc/verification.rst); run 009
+still had three, and the bench's minima store check since caught the other
+two in a mutants-only run); SRAM
+timing and power come from typical views only, and the sign-off adds the
+specified macro power on top of the SRAM Liberty power, so power and IR drop
+are estimates; the locked `cells` limit is 104,000 where the requirements say
+about 52,000 as placed; the kit's DRC deck samples 137 of the die's 684
+windows; the bench cannot place a result due at edges R0+1 to R0+4; the
+hresetn race rests on the timing argument of
+[doc/crossings.rst](doc/crossings.rst); Verilator mis-simulates the routed
+netlist with the kit's cell models, so the netlist checks run in the
+four-state simulator.
 
 ## Using it
 
