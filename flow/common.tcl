@@ -48,6 +48,26 @@ proc read_constraints {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# the test controls are constants under the mode's case analysis, which leaves the trees that they drive with no
+# slew in the view of the flow; sign-off checks those slews in every mode, so electrical repairs and counts run with
+# the controls free, and the case analysis of the mode is set again after them
+proc with_test_controls_free {script} {
+    set ports [get_ports {test_mode scan_en}]
+    unset_case_analysis $ports
+    set code [catch {uplevel 1 $script} result]
+    set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] $ports
+    return -code $code $result
+}
+
+# pins over the slew limit, nets over the capacitance limit, and drivers over the fanout limit
+proc electrical_violations {} {
+    with_test_controls_free {
+        set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+            [sta::max_fanout_violation_count]]
+    }
+    return $counts
+}
+
 proc open_stage {stage} {
     global flow_dir
     read_libraries
@@ -91,6 +111,11 @@ proc report_stage {stage} {
     puts $summary "worst_slack_ps [format %.1f $worst]"
     puts $summary "wns_ps [format %.1f [expr {min(0.0, $worst)}]]"
     puts $summary "tns_ps [format %.1f [total_negative_slack -max]]"
+    if {$placed} {
+        lassign [electrical_violations] slew capacitance fanout
+        puts $summary "max_slew_violations $slew"
+        puts $summary "max_capacitance_violations $capacitance"
+    }
     set aim [flow_aim]
     if {$aim ne ""} {
         flow_aim_off

@@ -50,6 +50,9 @@ proc report_routed_timing {stage} {
     puts $summary "worst_slack_ps [format %.1f $worst]"
     puts $summary "wns_ps [format %.1f [expr {min(0.0, $worst)}]]"
     puts $summary "tns_ps [format %.1f [total_negative_slack -max]]"
+    lassign [electrical_violations] slew capacitance fanout
+    puts $summary "max_slew_violations $slew"
+    puts $summary "max_capacitance_violations $capacitance"
     set loop [unit_registers u_path_horizontal]
     set loop_paths [find_timing_paths -from $loop -to $loop -path_delay max -group_path_count 1 -sort_by_slack]
     if {[llength $loop_paths]} {

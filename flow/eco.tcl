@@ -31,14 +31,24 @@ proc layout_snapshot {block} {
 
 set setup_before [worst_slack -max]
 set hold_before [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+lassign [electrical_violations] slew_before capacitance_before fanout_before
 set changed_nets {}
 
-if {$setup_before < 0.0 || $hold_before < 0.0} {
+if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0 || $capacitance_before > 0} {
     lassign [layout_snapshot $block] cells_before nets_before
 
+    # slew and load first, then only the timing that misses; hold repair also pads ends that meet narrowly,
+    # which resizes cells for nothing when hold is met
     global_route -start_incremental
-    repair_timing -setup -skip_buffer_removal -setup_margin 3
-    repair_timing -hold
+    if {$slew_before > 0 || $capacitance_before > 0} {
+        with_test_controls_free { repair_design }
+    }
+    if {[worst_slack -max] < 0.0} {
+        repair_timing -setup -skip_buffer_removal -setup_margin 3
+    }
+    if {min([worst_slack -min -scene slow], [worst_slack -min -scene fast]) < 0.0} {
+        repair_timing -hold
+    }
     detailed_placement
 
     # nets to reroute: new or changed pin lists, and every net on a cell that is new, resized or moved
@@ -88,5 +98,7 @@ report_clock_tree eco $report_dir/eco.summary
 set summary [open $report_dir/eco.summary a]
 puts $summary "eco_setup_before_ps [format %.1f $setup_before]"
 puts $summary "eco_hold_before_ps [format %.1f $hold_before]"
+puts $summary "eco_slew_violations_before $slew_before"
+puts $summary "eco_capacitance_violations_before $capacitance_before"
 puts $summary "eco_rerouted_nets [llength $changed_nets]"
 close $summary
