@@ -118,7 +118,10 @@ Checks of every run
      - the model of the 256x64 SRAM (``tb/models/fakeram_256x64.sv``) stops
        the run with an error when a read returns a word that no write has set
        since the start of the simulation, since the block reads a column's
-       minima only in the row after the one that wrote them
+       minima only in the row after the one that wrote them; the bench arms
+       the check when it releases the power-up reset, since before that the
+       registers that drive the SRAM hold their power-up values, and the
+       netlist benches leave it unarmed
 
 Runs
 ----
@@ -246,7 +249,11 @@ survived, all of them extra or stale SRAM traffic that no result shows:
   store check, both mutants read words never written and fail the run; a
   mutants-only sign-off run on the bench with the check (``signoff run
   signoff/sgm_engine.toml --only mutants``) caught both in the run ``ahb``,
-  and control mutants rose from 85% to 95%.
+  and control mutants rose from 85% to 95%. The first form of the check
+  was armed from the start of the simulation, and the gate-level runs of the
+  sign-off, which start from random and all-ones register states, failed it
+  at time 0 (run 010); it is now armed at the release of the power-up
+  reset.
 * ``rtl/sgm_path_horizontal.sv:130``, the reset of ``disp_announce`` taken
   away. This one still survives. ``disp_announce`` is a seven-stage shift
   register fed by ``ann_disp_valid``, which the same reset clears at its
