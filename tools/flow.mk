@@ -9,7 +9,7 @@ RTL_FILES := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan pins power scan place cts route eco final gds layout-signoff flow-images flow-check flow-check-test equivalence
+.PHONY: synth floorplan pins power scan place cts route eco final gds layout-signoff layout-picture flow-images flow-check flow-check-test equivalence
 
 synth: $(FLOW_DIR)/synth/sgm_engine.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -59,6 +59,10 @@ $(FLOW_DIR)/final/sgm_engine.gds: $(FLOW_DIR)/final/sgm_engine.def flow/gds.py
 # timing and layout groups of the sign-off on the final layout, at most eight cores
 layout-signoff: $(FLOW_DIR)/final/sgm_engine.gds
 	signoff run $(SIGNOFF_CONFIG) --only timing,layout -j $(FLOW_THREADS) --out build/signoff/layout
+
+# the picture in the README and runs/: the final stage's picture, drawn by flow/image.tcl at 0.2 um a pixel
+layout-picture: $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/images/final.png runs/layout.png
 
 flow-images:
 	for stage in floorplan pins power scan place cts route eco final; do \
