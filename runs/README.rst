@@ -10,3 +10,7 @@ is routed. Overflow is the global route's excess over the reduced track
 capacity, and the markers are those that detailed routing left. Cell area
 includes the taps and leaves out the SRAMs and fill. An empty field was not
 measured in that run. Sign-off figures are given in the records.
+
+``layout.png`` is the picture of the final stage that ``flow/image.tcl``
+draws at 0.2 um a pixel, copied by ``make layout-picture`` from the build of
+the run that the README names.
