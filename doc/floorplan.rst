@@ -355,31 +355,46 @@ hold narrowly. The kit's technology LEF has no antenna rules, so the antenna
 check finds nothing and the repair adds no diode. Detailed routing runs on
 eight threads.
 
+The test controls ``scan_en`` and ``test_mode`` are constants under the
+functional case analysis, which leaves the trees that they drive with no slew
+in the flow's view, while the sign-off checks those slews in every mode. Slew
+and load are therefore repaired, at placement, after the global route and in
+the ECO stage, with the controls free of their case analysis, and every
+stage counts slew and capacitance violations so. Before that, a whole
+sign-off of the layout with two-site SRAM pairs (commit c6cd6af) failed on 19
+scan enable pins at 322.8 ps against the limit of 320 ps, all of them loads
+of one BUFx2 of the ``scan_en`` tree.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - routed
+     - routed, run 010
    * - overflow of the global route
      - none
    * - wire, signal and clock
-     - 561,924 um, of which M3 and M4 carry 45%
+     - 560,242 um, of which M3 and M4 carry 44%
    * - router markers
-     - 8
+     - 0
    * - worst setup slack, aimed at sign-off
-     - +22.5 ps
+     - +26.2 ps
    * - horizontal loop, worst setup slack
-     - +32.2 ps
+     - +26.2 ps
    * - worst hold slack, SS and FF
-     - +20.1 ps, +4.9 ps
+     - +20.5 ps, +4.4 ps
+   * - slew and capacitance violations, test controls free
+     - 0 and 0
    * - cells, taps and fill aside
-     - 59,962
+     - 59,087
    * - utilization, taps included
-     - 57.2%
+     - 57.1%
 
-On this layout the sign-off reads setup at SS 93.1 ps and hold at FF 10.7 ps
-in hand, with 29.5 ps of clock skew and the port registers 19.4 ps apart. Its
-open items are listed with the runs in ``runs/``.
+The sign-off's reading of this layout is in ``runs/010_two_site_pairs_signoff.rst``
+and ``runs/011_clean_signoff.rst``: setup at SS +112.4 ps and hold at FF
++11.4 ps in hand, 28.0 ps of clock skew, the port registers 7.6 ps from the
+mean arrival, and 1.87% of static IR drop.
+Run 009 signed off the layout before it (one-site SRAM pairs, no ECO stage),
+at +17.5 ps of setup in the flow's view and two router markers.
 
 The eight markers of runs 003 to 006 stood on M1 to M4 between the
 back-to-back SRAMs of columns 2 and 3 and of columns 4 and 5. The column width
@@ -391,6 +406,24 @@ two markers on M4: the macros' M4 obstructions are wide metal, which needs
 upper-left and upper-right bays give up one site each, since their width
 comes from the free width that the columns leave. Routed so, the layout has
 no router markers (run 010).
+
+ECO
+~~~
+
+``flow/eco.tcl`` runs on the routed database with its extracted wires. Where
+setup or hold misses at either corner, or a slew or load is over its limit,
+it repairs slew and load, then setup and hold where they still miss,
+legalizes, takes the wires off the nets whose cells were added, resized or
+moved, and routes those again; otherwise it passes the database on. On the
+first layout with two-site SRAM pairs, detailed routing left one setup miss
+of −14.2 ps on the fan-out of the reset stage, against the router's aim. The
+ECO resized one cell, added 200 hold pads (its hold repair then ran in every
+ECO, and padded ends that met hold narrowly), rerouted 516 nets in 40 s with
+no marker, and ended at +18.2 ps. On the layout of run 010 it had nothing to
+mend and passed the database on.
+
+Fill and GDS
+~~~~~~~~~~~~
 
 Every row is then filled with filler cells of its neighbours' threshold
 implant. Decap cells are left out, since after routing they can break spacing

@@ -374,7 +374,7 @@ Results
    :widths: 28 36 36
 
    * - target
-     - final netlist (59,754 cells)
+     - final netlist of run 011 (59,097 cells)
      - placed netlist (49,824 cells)
    * - ``scan-shift``
      - pass, chains 0 to 15 of 877 to 879 flops and chain 16 of 155, every
@@ -393,8 +393,9 @@ Results
 The netlist written from the routed DEF gives the same results as the final
 netlist.
 
-In the final netlist 3,513 of the 14,196 chain links pass through buffers or
-inverters, and 516 of them through inverters, 1,036 in all. Each such link
+In the final netlist of run 011, 3,436 of the 14,196 chain links pass through
+buffers or inverters, and 518 of them through inverters, 1,052 in all (counted
+by tracing each scan input back as ``flow/scan_shift.py`` does). Each such link
 holds an even number of inverters, so the polarity of every chain follows its
 length. The chains of odd length (0, 1, 3, 5, 6, 8, 10, 12, 14 and 16) have an
 inverted output.
