@@ -10,3 +10,4 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 009,clean_signoff,5262646,make signoff from a clean checkout,+17.5,0.0,+4.9,0,2,9831.1,59983,57.20,+38.9
 010,two_site_pairs_signoff,521a4f7,make signoff from a clean checkout,+26.2,0.0,+4.4,0,0,9758.1,59087,57.08,+26.2
 011,clean_signoff_recorded,f2ef2f3,make signoff from a clean checkout with --record,+26.2,0.0,+4.4,0,0,9758.1,59087,57.08,+26.2
+012,clean_signoff_confirmed,9eedd80,make signoff from a clean checkout,+26.2,0.0,+4.4,0,0,9758.1,59087,57.08,+26.2

@@ -21,8 +21,9 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 
 ## Targets and results
 
-The figures come from run 011 (`runs/011_clean_signoff.rst`): one
-`make signoff` from a clean checkout of commit f2ef2f3, which rebuilt the
+The figures come from run 011 (`runs/011_clean_signoff.rst`), and run 012
+repeated them exactly: one `make signoff` from a clean checkout of commit
+f2ef2f3, which rebuilt the
 layout from synthesis to GDS and the hand-off views, ran the whole sign-off,
 `signoff run signoff/sgm_engine.toml`, to SIGNOFF PASS, and then the
 project's own checks. The layout is that of run 010
@@ -53,14 +54,14 @@ bench figures are the sign-off's own.
 
 ## Status
 
-The block is **signed off** at commit f2ef2f3: run 011, one `make signoff`
-from a clean checkout in 52 minutes, ended in SIGNOFF PASS (28 checks passed;
-frozen, rebuilt, antenna, levels and faults not applicable, and record not
-judged because the run wrote `runs/signoff.csv` with `--record`), and the scan
-shift, four-state reset and target checks passed on its final netlist. The
-commits after f2ef2f3 add the run records, the recorded figures and
-documents, and `make layout-picture`; none changes the RTL, the constraints
-or the layout scripts. Run 009 had signed off the layout before it (commit
+The block is **signed off**: run 012 (`runs/012_clean_signoff_confirmed.rst`),
+one plain `make signoff` from a clean checkout of commit 9eedd80 in 52
+minutes, ended in SIGNOFF PASS with all 29 applicable checks passed, record
+included (frozen, rebuilt, antenna, levels and faults not applicable), and
+the scan shift, four-state reset and target checks passed on its final
+netlist. Its figures equal run 011's, the run at f2ef2f3 that wrote
+`runs/signoff.csv` with `--record`. The commits after 9eedd80 add only the
+record of run 012 and this paragraph. Run 009 had signed off the layout before it (commit
 5262646) with every check, record included. RTL freeze is declared at commit
 98fd45a (the RTL has not changed since), with the outline of
 [doc/floorplan.rst](doc/floorplan.rst).
