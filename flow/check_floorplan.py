@@ -8,6 +8,9 @@ import sys
 FLOW_SETTINGS = "flow/common.tcl"
 FLOORPLAN_SETTINGS = "flow/floorplan.tcl"
 
+# the outline frozen with the RTL at commit 98fd45a, in um
+FROZEN_DIE = (0.0, 0.0, 357.48, 180.90)
+FROZEN_CORE = (2.16, 2.16, 355.32, 178.74)
 TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.5
 PLACED_UTILIZATION_LIMIT = 62.0
@@ -158,6 +161,12 @@ def overlaps(a, b):
 
 def check_outline(design, floorplan, misses):
     core = design.core()
+    if any(abs(a - b) > 0.0005 for a, b in zip(design.die, FROZEN_DIE)):
+        misses.append("die is ({:.3f} {:.3f}) ({:.3f} {:.3f}) um, not the frozen ({:.3f} {:.3f}) ({:.3f} {:.3f})".format(
+            *design.die, *FROZEN_DIE))
+    if any(abs(a - b) > 0.0005 for a, b in zip(core, FROZEN_CORE)):
+        misses.append("core is ({:.3f} {:.3f}) ({:.3f} {:.3f}) um, not the frozen ({:.3f} {:.3f}) ({:.3f} {:.3f})".format(
+            *core, *FROZEN_CORE))
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
         misses.append(f"core is {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, an aspect of {aspect:.2f}, not about 2:1")

@@ -35,15 +35,24 @@ foreach inst [$block getInsts] {
 }
 
 # outline
+# frozen with the RTL at commit 98fd45a (the specification's outline table): a core of 353.16 x 176.58 um and 2.16 um
+# margins for the pins; the die stays put when synthesis moves the cell area
 set site_width 0.054
 set row_height 0.27
-set utilization 0.53
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / 2.0) / $row_height)}]
-set core_width [expr {$site_width * round(2.0 * $core_height / $site_width)}]
 set margin 2.16
+set core_width 353.16
+set core_height 176.58
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# the outline was sized for 53% at the floorplan; past 54.5%, the floorplan check's tolerance, the standard cells
+# would have grown by more than an eighth over the frozen netlist, which the bays were not laid out for, so it stops
+set utilization_limit 54.5
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $utilization_limit} {
+    error "cells and macros fill [format %.2f $utilization]% of the frozen core, over $utilization_limit%"
+}
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -223,6 +232,7 @@ foreach blockage [$block getBlockages] {
 set plan [open $report_dir/floorplan.plan w]
 puts $plan "die_um [format %.3f $die_width] [format %.3f $die_height]"
 puts $plan "core_um [format %.3f $core_width] [format %.3f $core_height]"
+puts $plan "utilization_pct [format %.2f $utilization]"
 puts $plan "cell_area_um2 [format %.1f $cell_area]"
 puts $plan "macro_area_um2 [format %.1f $macro_area]"
 puts $plan "strip_width_um [format %.2f $strip_width]"

@@ -29,6 +29,12 @@ def perturb(text):
     flipped = {"FN": "N", "N": "FN"}
     text, count = macro.subn(lambda m: f"{m.group(1)}{flipped[m.group(2)]}{m.group(3)}", text, count=1)
     assert count == 1, f"no macro {FLIPPED_MACRO} in the DEF"
+
+    # the die grows by one row at the north edge
+    unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.compile(r"(DIEAREA \( \S+ \S+ \) \( \S+ )(\S+)( \))")
+    text, count = die.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + round(0.27 * unit)}{m.group(3)}", text, count=1)
+    assert count == 1, "no DIEAREA in the DEF"
     return text
 
 
@@ -39,7 +45,7 @@ def main():
     os.makedirs(work_dir, exist_ok=True)
 
     code, report = run_check(flow_dir, placed)
-    for name in (MOVED_PIN, FLIPPED_MACRO):
+    for name in (MOVED_PIN, FLIPPED_MACRO, "die is"):
         if name in report:
             print(report)
             print(f"FAIL: the unchanged layout already has a miss on {name}, so the test proves nothing")
@@ -51,14 +57,14 @@ def main():
     code, report = run_check(flow_dir, perturbed)
     print(report)
     if code == 0:
-        print("FAIL: the check passed a layout with a pin on the wrong edge and a flipped macro")
+        print("FAIL: the check passed a layout with a pin on the wrong edge, a flipped macro and a taller die")
         return 1
-    wanted = [f"pin {MOVED_PIN} is on the east edge", f"macro {FLIPPED_MACRO} stands"]
+    wanted = [f"pin {MOVED_PIN} is on the east edge", f"macro {FLIPPED_MACRO} stands", "die is (0.000 0.000) (357.480 181.170)"]
     missing = [w for w in wanted if w not in report]
     if missing:
         print(f"FAIL: the check did not name {', '.join(missing)}")
         return 1
-    print("PASS: the check fails the perturbed layout for the moved pin and the flipped macro")
+    print("PASS: the check fails the perturbed layout for the moved pin, the flipped macro and the taller die")
     return 0
 
 
