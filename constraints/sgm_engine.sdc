@@ -37,9 +37,26 @@ if {$::clock_tree_built} {
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# the SRAM models have a typical view only, so their arcs get twice the derate of the cells
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+# the SRAM models have a typical view only; flow/corner_ratios.py reads the kit's RVT flops and buffers at 1.485 times
+# their TT delay at SS and 0.713 times at FF, so the late side at SS is 1.485 x 1.05 and the early side at FF 0.713 x 0.95,
+# with 10% on the other side of each corner; a flow session with both corners loaded takes the late SS and early FF figures
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set corners $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::flow_corner]} {
+    set corners $::flow_corner
+} else {
+    set corners SS
+}
+set sram_late 1.10
+set sram_early 0.90
+if {"SS" in $corners} {
+    set sram_late 1.56
+}
+if {"FF" in $corners} {
+    set sram_early 0.677
+}
+set_timing_derate -early $sram_early -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set_timing_derate -late $sram_late -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
 
 # test mode
 if {$mode eq "shift"} {

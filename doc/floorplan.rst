@@ -26,8 +26,13 @@ A 2:1 core of that area is 176.50 um high. It is rounded to 654 rows of 0.27 um,
 2.16 um on each side for the pins gives a die of 357.48 x 180.90 um, or
 64,668 um². Taps bring the utilization at the floorplan to about 53%.
 
-Two macros stack in one column only if the core is at least 168 um high, so a
-netlist whose area gives a lower core is stopped by the floorplan script.
+The outline was fixed at RTL freeze, and ``flow/floorplan.tcl`` now holds the
+die and core as numbers, so a later synthesis moves neither the outline nor
+the macro columns. The bay widths still follow the unit areas inside it. The
+script stops on a netlist whose cells and macros would fill more than 54.5% of
+the core, the upper end of the 1.5 points that the floorplan check allows
+around 53%. Past it the standard cells have grown by more than an eighth over
+the frozen netlist, and the bays and strips below were not sized for that.
 
 Columns and bays
 ----------------
@@ -218,8 +223,8 @@ Placement
 Global placement goes on from the stitched placement, timing-driven at a target
 density of 0.6. Repair of slew and load, repair of setup, legalization and an
 annealing pass follow. All timing is at SS (0.63 V, 100 °C) with the scan
-flops, clock gates, 5% derates, 10% on the typical-only SRAM views and the
-clock uncertainties, on ideal clocks and estimated wires, under the router's
+flops, clock gates, 5% derates, the corner derates of the typical-only SRAM
+views and the clock uncertainties, on ideal clocks and estimated wires, under the router's
 aim at sign-off.
 
 .. list-table::

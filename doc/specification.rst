@@ -256,8 +256,40 @@ bytes of the 64-bit word.
      - the macros need 50 ps of hold; their clock pins join the register tree
        after it is built
 
-The SRAM models of the kit are typical only. Every figure that depends on
-SRAM timing is an estimate.
+The SRAM models of the kit are typical only (0.7 V, 25 °C), so their arcs
+are scaled to each corner by the kit's own cells. ``flow/corner_ratios.py``
+reads the RVT Liberty files at an input slew of 40 ps and a load of 5.76 fF,
+the middle of the TT tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - TT (ps)
+     - SS / TT
+     - FF / TT
+   * - ``SDFHx1`` clock to ``QN``, rise and fall
+     - 84.9, 84.0
+     - 1.467, 1.485
+     - 0.713, 0.713
+   * - ``DFFHQNx1`` clock to ``QN``, rise and fall
+     - 83.4, 82.0
+     - 1.468, 1.483
+     - 0.713, 0.714
+   * - ``BUFx4`` rise and fall
+     - 39.4, 42.5
+     - 1.332, 1.359
+     - 0.773, 0.771
+
+The largest SS ratio, 1.485, and the smallest FF ratio, 0.713, bound the SRAM
+arcs. At SS their late derate is 1.485 x 1.05 = 1.56, which puts the read data
+of a ``fakeram7_256x256`` 340 ps after its clock where the view gives 218 ps.
+At FF their early derate is 0.713 x 0.95 = 0.677. The other side of each corner
+keeps 10%, as at TT. The sign-off names the corner to the constraints as
+``SIGNOFF_CORNER``, and the flow as ``flow_corner`` in each session. A flow
+session that loads both corners takes the late figure of SS and the early
+figure of FF together. Every figure that depends on SRAM timing is still an
+estimate.
 
 Configuration, clocks and resets
 --------------------------------
@@ -316,8 +348,10 @@ Timing budgets
    * - hold uncertainty
      - 8 ps
    * - OCV
-     - 5% early and late on cells and nets, 10% on the SRAMs, which have a
-       typical view only
+     - 5% early and late on cells and nets
+   * - SRAM arcs
+     - late 1.56 at SS and early 0.677 at FF, 10% on the other side of each
+       corner, from the kit's TT views (see Memories)
    * - ``px_`` input delay
      - 380 ps maximum, 0 minimum
    * - ``res_`` output delay
@@ -379,7 +413,9 @@ and 24 lanes, coverage reached its bars and the mutants were caught, and the
 routed layout met setup at SS and hold at FF. A later change of the RTL needs
 a reason from a report, a review or a failing test. The outline follows from
 the frozen netlist at 53% starting utilization, as :doc:`floorplan` derives
-it.
+it, and is fixed from then on. ``flow/floorplan.tcl`` holds the die and core
+below as numbers and stops on a netlist that would fill more than 54.5% of
+the core, and the floorplan check fails on any other die or core.
 
 .. list-table::
    :header-rows: 1

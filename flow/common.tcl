@@ -25,8 +25,10 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     proc flow_tree_options {} { return {} }
 }
 
+# the SS libraries alone; the constraints derate the SRAM arcs for the corner that ::flow_corner names
 proc read_libraries {} {
     global platform_dir
+    set ::flow_corner SS
     set lib_dir $platform_dir/lib/NLDM
     foreach vt {LVT RVT SLVT} {
         foreach file [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]] {

@@ -5,6 +5,7 @@ proc read_corner_libraries {} {
     global platform_dir
     set lib_dir $platform_dir/lib/NLDM
     define_corners slow fast
+    set ::flow_corner {SS FF}
     foreach {corner kit_corner} {slow SS fast FF} {
         foreach vt {LVT RVT SLVT} {
             # one file a family, the earliest, as the platform's own lists give; RVT at FF has a second SIMPLE
@@ -15,7 +16,7 @@ proc read_corner_libraries {} {
             }
             read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
         }
-        # the SRAMs have a typical view only, which stands in at both corners under the constraints' wider derate
+        # the SRAMs have a typical view only, which stands in at both corners under the constraints' corner derate
         read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
         read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
     }
