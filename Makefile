@@ -49,7 +49,7 @@ targets-test:
 signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
 	  echo $$? > build/signoff/sgm_engine.status
-	$(MAKE) netlist-checks targets targets-test
+	$(MAKE) netlist-checks targets targets-test handoff-check-test
 	test "$$(cat build/signoff/sgm_engine.status)" = 0
 
 clean:
