@@ -1,14 +1,57 @@
 HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/sgm_engine, .lef .v .spef .gds _scan_chains.csv _scan_order.csv)
+HANDOFF_TIMING := $(HANDOFF_DIR)/sgm_engine_SS.lib $(HANDOFF_DIR)/sgm_engine_FF.lib
+HANDOFF_SDC := $(HANDOFF_DIR)/sgm_engine_func.sdc $(HANDOFF_DIR)/sgm_engine_shift.sdc
+HANDOFF_VIEWS := $(HANDOFF_DIR)/sgm_engine.lef $(HANDOFF_TIMING) $(HANDOFF_SDC) \
+                 $(HANDOFF_DIR)/sgm_engine_pins.csv $(HANDOFF_DIR)/sgm_engine_scan_chains.csv
 
-.PHONY: handoff
+.PHONY: handoff views handoff-check-test
 
-# views for chip integration, each timing corner in a session of its own
-handoff: $(FLOW_DIR)/final/sgm_engine.gds flow/handoff.tcl
+# views for chip integration, all from the routed database
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS)
+	ls -lh $(addprefix $(HANDOFF_DIR)/sgm_engine, .gds .v .spef)
+
+# the small text views, committed in views/
+views: $(HANDOFF_VIEWS)
+	mkdir -p views
+	cp $(HANDOFF_VIEWS) views/
+
+# abstract, netlist, parasitics, layout and scan chains
+$(HANDOFF_LAYOUT) &: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final/sgm_engine.gds flow/handoff.tcl $(FLOW_COMMON)
 	mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
-	HANDOFF_VIEW=SS laypnr -exit flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_SS.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/handoff_SS.log; exit 1; }
-	HANDOFF_VIEW=FF laypnr -exit flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_FF.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/handoff_FF.log; exit 1; }
 	HANDOFF_VIEW=layout laypnr -exit flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_layout.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/handoff_layout.log; exit 1; }
-	ls -l $(HANDOFF_DIR)
+	touch $(HANDOFF_LAYOUT)
+
+# timing views, each corner in a session of its own
+$(HANDOFF_DIR)/sgm_engine_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
+	HANDOFF_VIEW=$* laypnr -exit flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/handoff_$*.log; exit 1; }
+
+# constraints of each mode, then read back on the hand-off netlist in a fresh session
+$(HANDOFF_DIR)/sgm_engine_%.sdc: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/sgm_engine.v flow/handoff_sdc.tcl $(FLOW_COMMON)
+	mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
+	HANDOFF_MODE=$* laypnr -exit flow/handoff_sdc.tcl > $(FLOW_DIR)/logs/handoff_sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/handoff_sdc_$*.log; exit 1; }
+	HANDOFF_CHECK=$@ laypnr -exit flow/handoff_sdc.tcl > $(FLOW_DIR)/logs/handoff_sdc_check_$*.log 2>&1 \
+	  || { grep -E '^\[WARNING|^handoff' $(FLOW_DIR)/logs/handoff_sdc_check_$*.log | tail -n 20; rm -f $@; exit 1; }
+	tail -n 1 $(FLOW_DIR)/logs/handoff_sdc_check_$*.log
+
+# pin order of the final layout, which must equal the table that the pins stage placed from
+$(HANDOFF_DIR)/sgm_engine_pins.csv: $(FLOW_DIR)/final/sgm_engine.def flow/pin_table.py flow/pins.csv
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) flow/pin_table.py $< --output $@ --compare flow/pins.csv || { rm -f $@; exit 1; }
+
+# the pins stage places every pin from the committed table
+$(FLOW_DIR)/pins.odb: flow/pins.csv
+
+# both checks of the hand-off on a bad input: a pin table with px_valid moved, and constraints that match nothing
+handoff-check-test: $(FLOW_DIR)/final/sgm_engine.def $(HANDOFF_DIR)/sgm_engine.v
+	mkdir -p $(FLOW_DIR)/logs
+	! $(PYTHON) flow/pin_table.py $(FLOW_DIR)/final/sgm_engine.def --compare tests/cases/handoff/pins_moved.csv \
+	  > $(FLOW_DIR)/logs/handoff_pins_test.log
+	grep 'px_valid stands at' $(FLOW_DIR)/logs/handoff_pins_test.log
+	! HANDOFF_CHECK=tests/cases/handoff/unmatched.sdc laypnr -exit flow/handoff_sdc.tcl \
+	  > $(FLOW_DIR)/logs/handoff_sdc_test.log 2>&1
+	grep -E "^handoff sdc check: .* draws [0-9]+ warnings" $(FLOW_DIR)/logs/handoff_sdc_test.log
