@@ -265,6 +265,60 @@ survived, all of them extra or stale SRAM traffic that no result shows:
   would show it, and is outside the specification. This is reasoning, not a
   proof, and is listed as a weakness.
 
+Project faults
+--------------
+
+The sign-off's ``faults`` check plants four faults that this design is prone
+to, each in a copy of the project, and passes when the named check goes from
+pass to fail. The patches are in ``tests/faults/`` and their entries at the end
+of ``signoff/sgm_engine.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 10 40
+
+   * - fault
+     - patch
+     - check
+     - how it is caught
+   * - the minimum of a pixel reaches the next pixel one cycle late, because
+       the merge of its last disparity group no longer bypasses
+       ``disp_minimum``
+     - ``horizontal_minimum_late.patch``
+     - ``bench``
+     - The first group of every pixel subtracts the minimum of the pixel
+       before last, so disparities and their valid bits differ from the
+       model. All eleven runs fail within their first twelve results.
+   * - ties between the partial winners of ``sgm_sum_wta`` go to the later
+       one, which holds the higher hypothesis
+     - ``winner_ties_high.patch``
+     - ``bench``
+     - Ten runs fail, ``saturation_ties`` at its first result, whose change
+       comes out as 0 instead of −16. Only ``ahb`` passes.
+   * - the left-right test of ``sgm_check`` accepts a right disparity two
+       away from the left one
+     - ``left_right_two_apart.patch``
+     - ``bench``
+     - Such results leave with ``res_disp_valid`` set. Ten runs fail,
+       ``reset_compute`` at its first result. Only ``change_range`` passes.
+   * - ``u_apply_req_sync`` cut to one stage by a parameter of ``sgm_sync``
+       that loads ``settled`` straight from ``data_in``
+     - ``apply_sync_one_stage.patch``
+     - ``crossings``
+     - The request from ``u_ahb_regs.apply_req`` into ``settled`` is a
+       crossing that no entry lists, the synchronizer entry matches nothing,
+       and the copy of the applied set no longer follows from a listed
+       synchronizer.
+
+The bench passes with the one-stage synchronizer, because simulation has no
+metastability and the request only reaches the compute side one cycle sooner.
+The crossings check reads the final DEF, so the entry's build,
+``make final FLOW_THREADS=4``, lays the patched copy out again from synthesis.
+With ``-j 4`` the whole check took 19 minutes, 10 of them in that layout. The
+fault bypasses the first stage rather than taking ``data_out`` from it, since
+synthesis would then remove the unloaded ``settled`` and the scan stage would
+stop where it looks up each second stage.
+
 Running the bench
 -----------------
 

@@ -102,3 +102,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after a first placement"
+
+[[fault]]
+patch = "tests/faults/horizontal_minimum_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/winner_ties_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/left_right_two_apart.patch"
+fails = "bench"
+
+# the crossings check reads the final DEF, so the copy is laid out again from synthesis
+[[fault]]
+patch = "tests/faults/apply_sync_one_stage.patch"
+build = "make final FLOW_THREADS=4"
+fails = "crossings"
+
+# the small hand-off views, which make views copies from the hand-off build into views/
+[[rebuilt]]
+committed = "views/sgm_engine.lef"
+built = "build/flow/handoff/sgm_engine.lef"
+
+[[rebuilt]]
+committed = "views/sgm_engine_SS.lib"
+built = "build/flow/handoff/sgm_engine_SS.lib"
+
+[[rebuilt]]
+committed = "views/sgm_engine_FF.lib"
+built = "build/flow/handoff/sgm_engine_FF.lib"
+
+[[rebuilt]]
+committed = "views/sgm_engine_func.sdc"
+built = "build/flow/handoff/sgm_engine_func.sdc"
+
+[[rebuilt]]
+committed = "views/sgm_engine_shift.sdc"
+built = "build/flow/handoff/sgm_engine_shift.sdc"
+
+[[rebuilt]]
+committed = "views/sgm_engine_pins.csv"
+built = "build/flow/handoff/sgm_engine_pins.csv"
+
+[[rebuilt]]
+committed = "views/sgm_engine_scan_chains.csv"
+built = "build/flow/handoff/sgm_engine_scan_chains.csv"
