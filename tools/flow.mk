@@ -9,7 +9,7 @@ RTL_FILES := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan pins power scan place cts route eco final gds layout-signoff layout-picture flow-images flow-check flow-check-test equivalence
+.PHONY: synth floorplan pins power scan place cts route eco final gds layout-signoff layout-picture flow-images flow-check flow-check-test paths paths-test equivalence
 
 synth: $(FLOW_DIR)/synth/sgm_engine.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -77,6 +77,29 @@ flow-check: $(FLOW_DIR)/place.odb
 
 flow-check-test: $(FLOW_DIR)/place.odb
 	$(PYTHON) flow/test_check_floorplan.py $(FLOW_DIR)
+
+# worst path of each group on the final layout, one corner a session; CORNER in PATHS_SPEF stands for SS or FF,
+# so that sign-off's own extraction serves (PATHS_SPEF=build/signoff/sgm_engine/parasitics/CORNER.spef)
+# openroad times the final DEF without the hooks: laypnr reads some complex cells slower and picks another reference
+# register for the port budgets, up to 28 ps off the sign-off's figures, where openroad matches them
+PATHS_SPEF ?= $(FLOW_DIR)/final.spef
+paths: $(FLOW_DIR)/final/sgm_engine.def flow/path_groups.tcl flow/path_excerpt.py
+	rm -rf $(FLOW_DIR)/paths
+	mkdir -p $(FLOW_DIR)/paths $(FLOW_DIR)/logs
+	pids=; for session in SS:func SS:shift FF:func; do \
+	  corner=$${session%:*}; mode=$${session#*:}; \
+	  SIGNOFF_CORNER=$$corner SIGNOFF_MODE=$$mode PATHS_SPEF=$(subst CORNER,$$corner,$(PATHS_SPEF)) \
+	    PATHS_REPORT=$(FLOW_DIR)/paths/$${corner}_$$mode.tsv FLOW_HOOKS= openroad -no_init -exit flow/path_groups.tcl \
+	    > $(FLOW_DIR)/logs/paths_$${corner}_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 5 $(FLOW_DIR)/logs/paths_*.log; exit 1; fi
+	$(PYTHON) flow/path_excerpt.py $(FLOW_DIR)/paths/SS_func.tsv $(FLOW_DIR)/paths/SS_shift.tsv \
+	  $(FLOW_DIR)/paths/FF_func.tsv --output $(FLOW_DIR)/paths/excerpt.rst
+
+# the excerpt's own failure on a damaged report
+paths-test:
+	! $(PYTHON) flow/path_excerpt.py tests/cases/paths/damaged.tsv --output /dev/null
 
 # equivalence of the synthesized netlist with the RTL
 # the checker refuses paths through links and inputs in its working folder, so it runs in the resolved folder
