@@ -34,6 +34,7 @@
       "+test=workload",
       "+test=change_range",
       "+test=row_gaps",
+      "+test=left_right_ends",
       "+test=widths",
       "+test=stripe_config",
       "+test=reset_compute",

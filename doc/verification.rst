@@ -145,6 +145,12 @@ Sign-off runs the bench once for each entry below, in this order.
        of column 0, then a stripe of four rows whose true disparity steps
        from 0 to 63 every four columns, with ``P1_DISP`` equal to
        ``P2_DISP``
+   * - ``left_right_ends``
+     - two rows at disparity 0 in which a few left pixels win at 63 against
+       a right column that wins at 0, and a few win at 0 against a right
+       column that wins at 63, so the left-right test must reject a pair
+       of disparities 0 and 63, which a six-bit difference would take as
+       neighbours
    * - ``widths``
      - stripe widths of 200 and 40, with the apply placed inside a row
    * - ``stripe_config``
@@ -288,19 +294,20 @@ of ``signoff/sgm_engine.toml``.
      - ``bench``
      - The first group of every pixel subtracts the minimum of the pixel
        before last, so disparities and their valid bits differ from the
-       model. All eleven runs fail within their first twelve results.
+       model. All twelve runs fail within their first twelve results.
    * - ties between the partial winners of ``sgm_sum_wta`` go to the later
        one, which holds the higher hypothesis
      - ``winner_ties_high.patch``
      - ``bench``
-     - Ten runs fail, ``saturation_ties`` at its first result, whose change
+     - Eleven runs fail, ``saturation_ties`` at its first result, whose change
        comes out as 0 instead of −16. Only ``ahb`` passes.
    * - the left-right test of ``sgm_check`` accepts a right disparity two
        away from the left one
      - ``left_right_two_apart.patch``
      - ``bench``
      - Such results leave with ``res_disp_valid`` set. Ten runs fail,
-       ``reset_compute`` at its first result. Only ``change_range`` passes.
+       ``reset_compute`` at its first result. Only ``change_range`` and
+       ``left_right_ends`` pass.
    * - ``u_apply_req_sync`` cut to one stage by a parameter of ``sgm_sync``
        that loads ``settled`` straight from ``data_in``
      - ``apply_sync_one_stage.patch``
@@ -323,7 +330,7 @@ Running the bench
 -----------------
 
 ``tools/sim.mk`` builds and runs the bench. ``make sim`` builds it in the
-two-state simulator that sign-off uses and runs all eleven runs, and fails
+two-state simulator that sign-off uses and runs all twelve runs, and fails
 when the last line of any run is not ``BENCH PASS``. ``make sim-run
 TEST=NAME`` runs one. ``make sim-four-state TEST=NAME`` and ``make
 sim-four-state-all`` run the same bench in the four-state simulator, where

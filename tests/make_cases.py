@@ -375,6 +375,62 @@ def overhang_left_edge(rows):
         pixels[1] = pixels[1]._replace(left=edge, right=~edge & MASK)
 
 
+def left_right_ends():
+    run = Run("left_right_ends")
+    rng = random.Random(1111)
+    config = Config(enable=1, threshold=20, width=128, height=2)
+    rows = [disparity_ends_row(rng, 128, 8, 28) for _ in range(2)]
+    run.start(config)
+    run.stripe(rows)
+    run.end()
+
+    # the wanted pairs, each of which the left-right test must reject
+    last = model.DISPARITIES - 1
+    results = run.results()
+    above = None
+    for y, pixels in enumerate(rows):
+        outcome = model.compute_row(pixels, config, above)
+        above = outcome.paths
+        high = [x for x, field in enumerate(outcome.fields) if field[0] == last and outcome.right[x - last] == 0]
+        low = [x for x, field in enumerate(outcome.fields) if field[0] == 0 and outcome.right[x] == last]
+        if not high or not low:
+            raise model.ModelError(f"left_right_ends: row {y} lacks a pair of disparities 0 and {last}")
+        if any(results[y * config.width + x].disp_valid for x in high + low):
+            raise model.ModelError(f"left_right_ends: row {y} passes a pair of disparities 0 and {last}")
+        run.notes.append(f"row {y}: D_L {last} against D_R(x - {last}) 0 at x = {' '.join(map(str, high))}, "
+                         f"D_L 0 against D_R(x) {last} at x = {' '.join(map(str, low))}")
+    return run
+
+
+def disparity_ends_row(rng, width, near, far, span=4):
+    last = model.DISPARITIES - 1
+    left = [rng.getrandbits(24) for _ in range(width)]
+    right = [flip(rng, code, 0.02) for code in left]
+
+    # left columns near + 63 onwards match right columns near onwards within two bits,
+    # which their own left columns match exactly, so D_L is 63 there and D_R stays 0
+    for c in range(near, near + span):
+        right[c] = left[c]
+        left[c + last] = flip_count(rng, left[c], 2)
+        right[c + last] = rng.getrandbits(24)
+
+    # right columns far onwards match their own left columns within four bits and the
+    # left columns 63 further exactly, so D_L is 0 there and D_R becomes 63
+    for c in range(far, far + span):
+        left[c] = flip_count(rng, right[c], 4)
+        left[c + last] = right[c]
+        right[c + last] = rng.getrandbits(24)
+
+    return [Pixel(left[x], right[x], rng.getrandbits(24), rng.randrange(64), int(rng.random() < 0.9))
+            for x in range(width)]
+
+
+def flip_count(rng, code, count):
+    for bit in rng.sample(range(24), count):
+        code ^= 1 << bit
+    return code
+
+
 def widths():
     run = Run("widths")
     wide = Config(enable=1, p1_disp=10, p2_disp=40, threshold=20, width=200, height=3)
@@ -732,7 +788,7 @@ def ahb():
     return run
 
 
-RUNS = (workload, change_range, row_gaps, widths, stripe_config, reset_compute, reset_fabric,
+RUNS = (workload, change_range, row_gaps, left_right_ends, widths, stripe_config, reset_compute, reset_fabric,
         stream_errors, saturation_ties, random_stripes, ahb)
 
 

@@ -98,7 +98,7 @@ The test command, which CI runs on every landing, is
 It runs the model's tests, the sign-off checks `lock`, `design`, `bench` and
 `mutants`, the flow through placement with the floorplan check, the
 equivalence check of the synthesized netlist and the early sign-off of the
-placed layout. `make test` runs the model's tests and the eleven bench runs
+placed layout. `make test` runs the model's tests and the twelve bench runs
 alone, and `make test LANES=24` the bench at 24 lanes. `make signoff` rebuilds
 everything from synthesis to GDS and the hand-off views, runs the whole
 sign-off and then the project's own checks (scan shift, four-state reset,
