@@ -5,7 +5,7 @@ SIM_JOBS ?= 8
 LANES ?= 16
 TEST ?= ahb
 
-SIM_TESTS := workload change_range row_gaps widths stripe_config reset_compute reset_fabric \
+SIM_TESTS := workload change_range row_gaps left_right_ends widths stripe_config reset_compute reset_fabric \
              stream_errors saturation_ties random ahb
 
 SIM_TOP := sgm_engine_tb
