@@ -45,11 +45,13 @@ targets: $(FLOW_DIR)/final.odb
 targets-test:
 	! $(PYTHON) flow/check_targets.py tests/cases/targets/missed.summary > /dev/null
 
-# the whole sign-off from a clean checkout to GDS, then the project's own checks
+# the whole sign-off from a clean checkout to GDS, then the project's own checks and the worst paths by group on
+# the sign-off's extraction
 signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
 	  echo $$? > build/signoff/sgm_engine.status
-	$(MAKE) netlist-checks targets targets-test handoff-check-test
+	$(MAKE) netlist-checks targets targets-test handoff-check-test paths-test
+	$(MAKE) paths PATHS_SPEF=build/signoff/sgm_engine/parasitics/CORNER.spef
 	test "$$(cat build/signoff/sgm_engine.status)" = 0
 
 clean:
