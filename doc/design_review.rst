@@ -139,3 +139,57 @@ Second round
        side has seen the reset. The timing argument is in the crossing notes.
      - ``reset_fabric``; the race itself needs the timing argument, since a
        zero-delay bench cannot show it
+
+Hand-off round
+--------------
+
+The routed block was read as an integration team reads a hand-off, against the
+requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The floorplan derived the die from the measured cell area on every
+       run, so any synthesis after freeze moved the outline, the macro
+       columns and the pins, where the requirements fix the outline at RTL
+       freeze.
+     - serious
+     - The die and core of the freeze are numbers in the floorplan script,
+       which stops on a netlist that would fill more than 54.5% of the core.
+       The floorplan check holds the die and core to them.
+     - ``flow-check-test`` in CI (a die one row taller fails), run 013
+   * - H2
+     - The SRAM arcs had 10% of derate at every corner, where the kit's own
+       flops are 1.49 times slower at SS and 0.71 times as fast at FF as at
+       TT, so a read path or a hold path around the macros could pass in
+       sign-off and fail in silicon.
+     - serious
+     - The arcs are derated late by 1.56 at SS and early by 0.677 at FF, from
+       the ratios that ``flow/corner_ratios.py`` measures. The worst paths
+       out of and into the macros are reported at SS and FF with every
+       routed run.
+     - run 013: SRAM read capture +399.5 ps and the SRAM inputs
+       +217.0 ps at SS, hold +100.6 and +30.6 ps at FF
+   * - H3
+     - The run records gave figures but no path, so nothing showed what
+       limits the block.
+     - moderate
+     - ``make paths`` times the worst path of each group on the sign-off's
+       extraction at the end of every ``make signoff``, and the records
+       carry its excerpt.
+     - run 013
+   * - H4
+     - The left-right test added one to a 6-bit disparity in 6 bits, so
+       *D*\ :sub:`L` = 63 passed against *D*\ :sub:`R` = 0, and 0 against 63.
+     - serious
+     - The comparison takes seven bits. The RTL changed after freeze for
+       this reason.
+     - ``left_right_ends``, which fails on the old RTL at exactly the 15
+       results concerned

@@ -140,7 +140,10 @@ Pins
 ----
 
 Pins stand on the tracks of M4 on the west and east edges and of M5 on the
-north edge.
+north edge. ``flow/pins.csv`` gives each port's edge, layer, order and
+position on the frozen die, and the pins stage places every pin from it. The
+hand-off builds the same table from the final DEF and fails where a pin has
+moved.
 
 .. list-table::
    :header-rows: 1

@@ -1,52 +1,150 @@
 Integration notes
 =================
 
-``sgm_engine`` is delivered as one flat hard macro. The processor places two
-copies, one for each stereo pair. This page lists what the chip must provide
-around the macro and what it receives.
+``sgm_engine`` is delivered as one flat hard macro of 357.48 x 180.90 um. The
+processor places two copies, one for each stereo pair. This page gives what the
+chip must provide around each copy and what it receives. Figures name the run
+in ``runs/`` that measured them.
 
 Views
 -----
 
-``make handoff`` writes the views below from the routed database. The figures
-of the current layout are in ``runs/`` and in the README.
+``make handoff`` writes every view from the routed database into
+``build/flow/handoff``, and ``make views`` copies the small text views into
+``views/``, where they are committed. The sign-off's ``rebuilt`` check holds
+the committed views equal to the ones just built.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - committed
    * - layout
-     - ``build/flow/handoff/sgm_engine.gds``
-   * - abstract
-     - ``build/flow/handoff/sgm_engine.lef``
+     - ``sgm_engine.gds``
+     - no, 139 MB
    * - netlist
-     - ``build/flow/handoff/sgm_engine.v``
-   * - timing, SS and FF
-     - ``build/flow/handoff/sgm_engine_SS.lib``, ``build/flow/handoff/sgm_engine_FF.lib``
+     - ``sgm_engine.v``
+     - no, 42 MB
    * - parasitics
-     - ``build/flow/handoff/sgm_engine.spef``
-   * - constraints
-     - ``constraints/sgm_engine.sdc``
+     - ``sgm_engine.spef``
+     - no, 81 MB
+   * - abstract
+     - ``sgm_engine.lef``
+     - ``views/``
+   * - timing at SS and FF
+     - ``sgm_engine_SS.lib``, ``sgm_engine_FF.lib``
+     - ``views/``
+   * - constraints, functional and scan shift
+     - ``sgm_engine_func.sdc``, ``sgm_engine_shift.sdc``
+     - ``views/``
    * - pin order
-     - ``flow/pins.tcl``, as described in :doc:`floorplan`
+     - ``sgm_engine_pins.csv``
+     - ``views/``
+   * - scan chains
+     - ``sgm_engine_scan_chains.csv``
+     - ``views/``
+   * - scan flop order
+     - ``sgm_engine_scan_order.csv``
+     - no
 
-The timing views are written in one session for each corner, from the
-constraints without the port driving cells, so that the fast view keeps its
-own clock-to-output delays.
+The GDS, netlist and parasitics are rebuilt from a checkout by ``make
+handoff``, which first runs the layout flow to its final stage where needed
+(about 15 minutes on eight threads) and prints their sizes at the end. The
+sizes above are those of run 013. The SRAMs have no layout in the kit, so
+their cells are empty in the GDS and must be filled by the chip's own SRAM
+views.
 
-Placement and pins
-------------------
+Each timing view is written in a session of its own for its corner, from the
+constraints without port driving cells and without the router's margins, so
+that the fast view keeps its own clock-to-output delays. The constraints of
+each mode are written from ``constraints/sgm_engine.sdc`` with every number
+resolved. They carry the late SRAM derate of SS and the early one of FF
+together, and are read back on the hand-off netlist with the SS libraries, so
+that an object that matches nothing stops the build. The pins of the final
+layout must equal ``flow/pins.csv``, from which they were placed.
 
-The macro is a rectangle about 2:1, long side west to east. The stream pins
-face the rectify-and-warp block on the west edge, the result pins face the
-post-filter across the channel on the east edge, and the AHB-Lite, clock,
-reset and test pins are on the north edge. Signals use M2 to M7 inside the
-macro. M8 and M9 carry only ``VDD`` and ``VSS``, and their straps are the
-supply pins, which the chip's grid must reach from above.
+Placement
+---------
+
+The stream pins are on the west edge (M4), the result pins on the east edge
+(M4), and the AHB-Lite, clock, reset and test pins on the north edge (M5). The
+block was laid out for orientation R0, with the rectify-and-warp block abutting
+its west edge and the post-filter across a channel to the east. A copy may be
+mirrored about the horizontal axis (MX), which keeps the stream and results on
+their edges and moves the north pins to the south edge. MY and R180 swap the
+stream and result edges and serve only where the chip mirrors the neighbours
+too. A mirrored copy keeps its pins on the M4 and M5 tracks only if its origin
+is placed on the track grid, which ``place_macro`` does.
+
+The abstract obstructs M1 to M9 over the whole macro, so no chip signal may be
+routed over it. The chip keeps standard cells out of a halo of 2.16 um on the
+north and east edges, the margin that the macro keeps inside its own edge,
+so that the pins can be reached on their layer. The warp block may abut the
+west edge, where the 380 ps input budget assumes it.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the macro's M8 and M9 straps, which carry
+nothing else. Both layers repeat every 21.6 um. In R0, measured from the macro's
+origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - ``VSS`` first strap (um)
+     - ``VDD`` first strap (um)
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - y 3.36 to 4.96
+     - y 6.56 to 8.16
+     - 9 ``VSS``, 8 ``VDD``, x 2.16 to 355.32
+   * - M9
+     - vertical
+     - 1.6
+     - x 3.36 to 4.96
+     - x 6.56 to 8.16
+     - 17 of each, y 2.15 to 178.75
+
+The chip's grid must land on these straps, on the same net, at the same
+positions. In a mirrored copy the positions mirror with it: in MX the M8
+straps lie at 180.90 − *y*, and in MY the M9 straps at 357.48 − *x*.
+
+The static IR drop of the macro alone, fed at its M9 straps, is 1.90% of
+0.7 V at TT, the sign-off's power corner (run 013), against the 3% per rail
+of the specification. The chip's own grid, from the bumps down to these
+straps, must therefore drop no more than 1.10%, because the two drops
+add. The analysis takes 6 mW for
+each ``fakeram7_256x256`` and 1 mW for the ``fakeram_256x64`` on top of their
+Liberty power. The SRAM views are typical only, so the power and drop are
+estimates.
 
 Clocks and resets
 -----------------
+
+Port delays count from the mean clock arrival at the macro's registers, so the
+chip balances its tree to that mean, given below from the clock pin of the
+macro on the final layout with the sign-off's extraction (run 013). The
+registers on port paths lie within 17.9 ps of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean register arrival at SS (ps)
+     - at FF (ps)
+   * - ``clk``
+     - 239.8
+     - 148.4
+   * - ``hclk``
+     - 64.6
+     - 37.8
 
 .. list-table::
    :header-rows: 1
@@ -54,23 +152,22 @@ Clocks and resets
    * - signal
      - requirement
    * - ``clk``
-     - 1.188 GHz, eight times the 148.5 MHz pixel clock; the chip balances the
-       macro's mean register arrival to its own tree
+     - 1.188 GHz, eight times the 148.5 MHz pixel clock
    * - ``hclk``
      - 400 MHz fabric clock, asynchronous to ``clk``
    * - ``rst_n``
-     - asserted for at least eight ``clk`` cycles, released synchronously to
-       ``clk``
+     - asserted for at least eight ``clk`` cycles and released synchronously
+       to ``clk``
    * - ``hresetn``
-     - asserted for at least eight ``hclk`` cycles, released synchronously to
-       ``hclk``
+     - asserted for at least eight ``hclk`` cycles and released synchronously
+       to ``hclk``
    * - ``test_mode``, ``scan_en``
-     - 0 in functional operation; both resets are pulsed after ``test_mode``
-       falls
+     - 0 in functional operation
 
-Port delays count from the mean clock arrival at the macro's registers, so
-the macro's insertion delay does not enter the budgets at the chip level. The
-port registers are kept within 30 ps of that mean.
+At power-up both resets are asserted while both clocks run. Software then
+writes the configuration, applies it and waits for ``PENDING`` to read 0
+before the first stripe start. Each reset may also be pulsed alone, as
+:doc:`interface` specifies.
 
 Budgets at the boundary
 -----------------------
@@ -87,19 +184,27 @@ Budgets at the boundary
    * - ``ahb_*``
      - at most 1.25 ns each way
 
-Power
------
-
-The static IR drop limit of 3% of the supply applies to the macro alone, since
-it is the only level of this block. A chip that places the macro under its own
-grid shares the 3% between the chip grid and the macro grid, because the drops
-add. The IR analysis takes 6 mW for each 256x256 SRAM and 1 mW for the 256x64.
-
 Test
 ----
 
-Sixteen scan chains run on ``clk`` and one on ``hclk``, between ``scan_in`` and
-``scan_out`` of the same index. Both clocks shift at 10 ns with ``test_mode``
-and ``scan_en`` at 1. ``SDFHx1`` has only an inverted output, so a chain may
-invert its data; the chain order and polarity are written by the scan stage
-of the flow.
+Scan shift holds ``test_mode`` and ``scan_en`` at 1 and runs both clocks at
+10 ns. The chains run from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each (run 013)
+   * - 0 to 15
+     - ``clk``
+     - 877 to 880
+   * - 16
+     - ``hclk``
+     - 155
+
+``SDFHx1`` has only an inverted output, so a bit leaves a chain inverted where
+its length is odd and true where it is even. ``views/sgm_engine_scan_chains.csv`` gives each chain's
+length and polarity, and ``sgm_engine_scan_order.csv`` the flops in order from
+``scan_in``. After a scan test, ``test_mode`` and ``scan_en`` return to 0 and
+both resets are pulsed before the block is used.

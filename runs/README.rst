@@ -14,3 +14,47 @@ measured in that run. Sign-off figures are given in the records.
 ``layout.png`` is the picture of the final stage that ``flow/image.tcl``
 draws at 0.2 um a pixel, copied by ``make layout-picture`` from the build of
 the run that the README names.
+
+The router's aim and the sign-off
+---------------------------------
+
+Every layout stage times its paths under the router's aim at sign-off, so the
+flow's setup figures are not the sign-off's. The aim adds 4% to every late
+data delay, on top of the constraints' 5% derate, and lets the wires that
+switch beside a net delay its late edges and hasten its early ones, as the
+router estimates that coupling. The sign-off times the constraints alone on
+its own extraction. On this block the aim reads setup 79 to 92 ps worse than
+the sign-off. Its figures steer repair with a
+margin, and only the sign-off's figures are compared with the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow, under the aim (ps)
+     - sign-off (ps)
+   * - 011, worst setup at SS
+     - +26.2
+     - +112.4
+   * - 011, horizontal loop at SS
+     - +26.2
+     - +112.4
+   * - 013, worst setup at SS
+     - +16.4
+     - +108.0
+   * - 013, horizontal loop at SS
+     - +30.8
+     - +109.7
+
+The sign-off's figure for the horizontal loop comes from ``make paths``, which
+times the final DEF in the sign-off's timer with the sign-off's own
+extraction and constraints, and gives the sign-off's worst slack exactly.
+
+Worst paths
+-----------
+
+From run 013 on, each record carries the excerpt that ``make paths`` writes at
+the end of ``make signoff``: the worst setup path at SS of each group and the
+worst hold path at FF, with start, end, slack and largest stages. Groups whose
+setup slack at SS is under 5% of their period are flagged there, with what
+limits them and the next fix.

@@ -1,0 +1,139 @@
+Release 1.0
+===========
+
+Release 1.0 of ``sgm_engine`` is the block at 16 hypothesis lanes, laid out
+in the outline frozen at RTL freeze (357.48 x 180.90 um) and signed off at
+1.188 GHz at SS with OCV, with hold at SS and FF. The release commit carries
+the tag ``v1.0`` in this repository, and the README names its hash, for a copy
+that carries no tags.
+
+Contents
+--------
+
+The release holds the RTL with its reference model and testbench, the
+constraints of both modes, the synthesis and layout scripts, the sign-off
+configuration and locked limits, the documents in ``doc/`` and the run
+records in ``runs/``. The RTL differs from the freeze at 98fd45a only in the
+left-right comparison of ``rtl/sgm_check.sv``, which now takes seven bits
+(:doc:`design_review`, H4).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - where
+     - how it is built
+   * - LEF abstract
+     - ``views/sgm_engine.lef``
+     - committed, ``make views``
+   * - Liberty at SS and FF
+     - ``views/sgm_engine_SS.lib``, ``views/sgm_engine_FF.lib``
+     - committed, ``make views``
+   * - SDC of the functional and scan shift modes
+     - ``views/sgm_engine_func.sdc``, ``views/sgm_engine_shift.sdc``
+     - committed, ``make views``
+   * - pin order
+     - ``views/sgm_engine_pins.csv``
+     - committed, ``make views``
+   * - scan chains
+     - ``views/sgm_engine_scan_chains.csv``
+     - committed, ``make views``
+   * - GDS, netlist, SPEF, scan flop order
+     - ``build/flow/handoff/``
+     - ``make handoff``, not committed
+
+``make handoff`` runs the flow from synthesis where needed, and the flow
+repeats its layout exactly from the same sources, so the views built from a
+checkout of the release commit equal the committed ones. The sign-off's
+``rebuilt`` check holds them so. :doc:`integration` gives how the chip places,
+supplies, clocks and tests the macro.
+
+Figures
+-------
+
+Every figure below is the sign-off's, from run 013, one ``make signoff`` from a
+clean checkout of commit 903c630, which also wrote ``runs/signoff.csv``. The
+release commit adds to 903c630 only documents and the records of that run.
+Run 014 repeats the whole ``make signoff`` from a clean checkout of the
+release commit with ``--release``, and its record is in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.0 (run 013)
+   * - setup slack, ``clk`` at 841.7 ps, SS
+     - at least 0
+     - +108.0 ps
+   * - hold slack at FF and at SS
+     - at least 0
+     - +10.0 ps, +28.8 ps
+   * - horizontal loop at SS
+     - recorded
+     - +109.7 ps
+   * - throughput
+     - at least 166 Mpixel/s
+     - 198.0 Mpixel/s
+   * - latency and its spread
+     - constant, at most 448 cycles
+     - 420 cycles, 0
+   * - die
+     - at most 64,700 um² (357.48 x 180.90 um)
+     - 64,668 um²
+   * - cells
+     - about 52,000 as placed
+     - 49,992 placed, 60,386 routed
+   * - SLVT share
+     - at most 32%
+     - 14.8%
+   * - port registers from the mean ``clk`` arrival
+     - at most 30 ps
+     - 17.9 ps
+   * - static IR drop
+     - at most 3%
+     - 1.90% (estimate)
+   * - power on the sustained workload, TT
+     - reported
+     - 126.8 mW (estimate)
+   * - DRC, LVS, equivalence, crossings
+     - pass
+     - pass
+   * - line and branch coverage
+     - 90%
+     - 100%, 99.3%
+   * - mutants, all and control
+     - 85%, 70%
+     - 100%, 95%
+   * - project faults
+     - each caught
+     - 4 of 4
+
+Open weaknesses
+---------------
+
+None of these fails the sign-off. They are listed in the README as well.
+
+- The rtl check rests on 20,000 random cycles for 80 of 45,116 compare
+  points, and equiv and rtl compare with ``scan_en`` at 0 only.
+- One control mutant survives, the reset of ``disp_announce``, which the
+  eight-cycle minimum reset hides. This is reasoning, not a proof.
+- SRAM timing and power come from typical views only, scaled to the corners
+  by the kit's own cells, and the sign-off adds the specified macro power on
+  top of the SRAM Liberty power, so SRAM paths, power and IR drop are
+  estimates.
+- The locked ``cells`` limit is 104,000, where the requirements give about
+  52,000 as placed.
+- The kit's DRC deck samples 137 of the die's 684 windows.
+- The bench cannot place a result due at edges R0+1 to R0+4, and the
+  ``hresetn`` race rests on the timing argument in :doc:`crossings`.
+- Verilator mis-simulates the routed netlist with the kit's cell models, so
+  the netlist checks run in the four-state simulator.
+- The flow's timing reads one extraction for both corners, and the
+  hand-off SDC carries the SRAM derates of SS and FF together.
+- The ``scan_en`` group of the worst-path report frees the enable from its
+  case analysis and gives it the shift budget of the scan inputs, which the
+  constraints do not state.

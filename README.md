@@ -16,78 +16,81 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 [doc/floorplan.rst](doc/floorplan.rst), the crossings in
 [doc/crossings.rst](doc/crossings.rst), the bench in
 [doc/verification.rst](doc/verification.rst), the review table in
-[doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
-[doc/integration.rst](doc/integration.rst).
+[doc/design_review.rst](doc/design_review.rst), the hand-off notes in
+[doc/integration.rst](doc/integration.rst) and the release notes in
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-The figures come from run 011 (`runs/011_clean_signoff.rst`), and run 012
-repeated them exactly: one `make signoff` from a clean checkout of commit
-f2ef2f3, which rebuilt the
-layout from synthesis to GDS and the hand-off views, ran the whole sign-off,
-`signoff run signoff/sgm_engine.toml`, to SIGNOFF PASS, and then the
-project's own checks. The layout is that of run 010
-(`runs/010_two_site_pairs_signoff.rst`); the flow repeats it exactly. The
-bench figures are the sign-off's own.
+The figures come from run 013 (`runs/013_closure_signoff.rst`): one `make
+signoff` from a clean checkout of commit 903c630, which rebuilt the layout from
+synthesis to GDS and the hand-off views, ran the whole sign-off, `signoff run
+signoff/sgm_engine.toml`, to SIGNOFF PASS with `--record`, and then the
+project's own checks. The bench figures are the sign-off's own.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +112.4 ps at SS | run 011, sign-off |
-| hold | at SS and FF | +11.4 ps at FF, +28.8 ps at SS | run 011, sign-off |
-| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes | run 011, sign-off |
-| horizontal loop | reported with each routed run | +26.2 ps at SS (flow's figure, under the router's aim) | run 011 |
-| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 011, sign-off |
-| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 011, sign-off bench |
-| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 011, sign-off bench |
-| cells as placed | about 52,000 | 49,507 placed before the tree, 59,087 routed (taps aside) | run 011 |
-| SLVT | at most 32% of cells | 11.8% | run 011, `make targets` |
-| outline | about 2:1, 53% at start | 357.48 x 180.90 um die, 53% at floorplan, 57.1% routed | run 011 |
-| port registers | within 30 ps of the mean arrival | 7.6 ps, clock skew 28.0 ps | run 011, sign-off |
-| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations, 0 router markers | run 011, sign-off and flow |
-| static IR drop | at most 3% per rail | 1.87% | run 011, sign-off |
-| power | on the sustained workload | 126.2 mW at TT (estimate: SRAM views are typical only) | run 011, sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 011, sign-off |
-| coverage | 90% of lines and branches | 100% and 99.3% | run 011, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95% | run 011, sign-off |
-| equivalence | final netlist equal to the RTL | pass | run 011, sign-off |
-| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 011, `make netlist-checks` |
+| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +108.0 ps at SS | run 013, sign-off |
+| hold | at SS and FF | +10.0 ps at FF, +28.8 ps at SS | run 013, sign-off |
+| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes | run 013, sign-off |
+| horizontal loop | reported with each routed run | +109.7 ps at SS (+30.8 ps in the flow, under the router's aim) | run 013, `make paths` on the sign-off's extraction |
+| SRAM paths | at SS and FF, SRAM arcs derated by the kit's corner ratios | read capture +399.5 ps, inputs +217.0 ps at SS; hold +100.6 and +30.6 ps at FF (estimates) | run 013, `make paths` |
+| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 013, sign-off |
+| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 013, sign-off bench |
+| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 013, sign-off bench |
+| cells as placed | about 52,000 | 49,992 placed before the tree, 60,386 routed (taps aside) | run 013 |
+| SLVT | at most 32% of cells | 14.8% | run 013, `make targets` |
+| outline | about 2:1, 53% at start, fixed at RTL freeze | 357.48 x 180.90 um die (64,668 um², goal at most 64,700), 53.0% at floorplan, 57.3% routed | run 013, sign-off goals |
+| port registers | within 30 ps of the mean arrival | 17.9 ps, clock skew 29.7 ps | run 013, sign-off |
+| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations, 0 router markers | run 013, sign-off and flow |
+| static IR drop | at most 3% per rail | 1.90% (estimate) | run 013, sign-off |
+| power | on the sustained workload | 126.8 mW at TT (estimate: SRAM views are typical only) | run 013, sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 013, sign-off |
+| coverage | 90% of lines and branches | 100% and 99.3% | run 013, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95% | run 013, sign-off |
+| project faults | each caught | 4 of 4 | run 013, sign-off |
+| equivalence | final netlist equal to the RTL | pass | run 013, sign-off |
+| hand-off views | equal to the ones built | 7 of 7 | run 013, sign-off `rebuilt` |
+| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 013, `make netlist-checks` |
 
 ## Status
 
-The block is **signed off**: run 012 (`runs/012_clean_signoff_confirmed.rst`),
-one plain `make signoff` from a clean checkout of commit 9eedd80 in 52
-minutes, ended in SIGNOFF PASS with all 29 applicable checks passed, record
-included (frozen, rebuilt, antenna, levels and faults not applicable), and
-the scan shift, four-state reset and target checks passed on its final
-netlist. Its figures equal run 011's, the run at f2ef2f3 that wrote
-`runs/signoff.csv` with `--record`. The commits after 9eedd80 add only the
-record of run 012 and this paragraph. Run 009 had signed off the layout before it (commit
-5262646) with every check, record included. RTL freeze is declared at commit
-98fd45a (the RTL has not changed since), with the outline of
-[doc/floorplan.rst](doc/floorplan.rst).
+The block is **signed off** at the frozen outline: run 013, one `make
+signoff` from a clean checkout of commit 903c630 in 74 minutes, ended in
+SIGNOFF PASS with all 30 applicable checks passed (the goals with the die
+area, the four project faults and the rebuilt hand-off views among them;
+frozen, antenna and levels not applicable, record written with `--record`),
+and the scan shift, four-state reset, target and hand-off checks passed on
+its final netlist. Release 1.0 is this design; its whole sign-off with
+`--release` from a clean checkout of the release commit is run 014.
 
-Since run 009 the back-to-back SRAM columns stand two sites apart, which took
-the last two router markers away; slew is repaired with the test controls
-free of their case analysis, since sign-off checks the `scan_en` tree that
-the functional mode holds constant; an ECO stage repairs the routed database
-when anything misses (nothing did in run 011); the router's own commands sit
-behind `tools/pnr_hooks.tcl`; and the bench fails on a read of a minima word
-never written, which caught two more control mutants.
+Since run 011 the outline is held as the numbers frozen at 98fd45a; the SRAM
+arcs are derated by the corner ratios that `flow/corner_ratios.py` measures
+on the kit (late 1.56 at SS, early 0.677 at FF); the pins are placed from
+`flow/pins.csv`; the hand-off builds standalone SDC files, a chain table and
+a pin table, and commits the small views in `views/`; `make paths` records
+the worst path of each group; four project faults are planted by the
+sign-off; and the left-right test compares in seven bits, where it had
+accepted disparities 63 and 0 as neighbours (the only RTL change since the
+freeze, found by reasoning and shown by the new `left_right_ends` bench run).
 
 Open weaknesses, none of which the sign-off fails: the rtl check rests on
-20,000 random cycles for 80 of 45,116 compare points; one control mutant
-survives, the reset of `disp_announce`, which the eight-cycle minimum reset
-hides (reasoning in [doc/verification.rst](doc/verification.rst)); SRAM
-timing and power come from typical views only, and the sign-off adds the
-specified macro power on top of the SRAM Liberty power, so power and IR drop
-are estimates; the locked `cells` limit is 104,000 where the requirements say
-about 52,000 as placed; the kit's DRC deck samples 137 of the die's 684
-windows; the bench cannot place a result due at edges R0+1 to R0+4; the
-hresetn race rests on the timing argument of
+20,000 random cycles for 80 of 45,116 compare points, and equiv and rtl
+compare with `scan_en` at 0 only; one control mutant survives, the reset of
+`disp_announce`, which the eight-cycle minimum reset hides (reasoning in
+[doc/verification.rst](doc/verification.rst)); SRAM timing and power come
+from typical views only, scaled to the corners by the kit's cells, and the
+sign-off adds the specified macro power on top of the SRAM Liberty power, so
+SRAM paths, power and IR drop are estimates; the locked `cells` limit is
+104,000 where the requirements say about 52,000 as placed; the kit's DRC deck
+samples 137 of the die's 684 windows; the bench cannot place a result due at
+edges R0+1 to R0+4; the hresetn race rests on the timing argument of
 [doc/crossings.rst](doc/crossings.rst); Verilator mis-simulates the routed
 netlist with the kit's cell models, so the netlist checks run in the
-four-state simulator; the flow's timing runs one extraction for both
-corners.
+four-state simulator; the flow's timing reads one extraction for both
+corners, and the hand-off SDC carries the SRAM derates of SS and FF together;
+the worst-path report times the `scan_en` tree on a shift budget that the
+constraints do not state.
 
 ## Using it
 
@@ -102,9 +105,12 @@ placed layout. `make test` runs the model's tests and the twelve bench runs
 alone, and `make test LANES=24` the bench at 24 lanes. `make signoff` rebuilds
 everything from synthesis to GDS and the hand-off views, runs the whole
 sign-off and then the project's own checks (scan shift, four-state reset,
-targets); `SIGNOFF_FLAGS=--record` has the run write `runs/signoff.csv`
-after a change that moves the main figures. `make layout-picture` copies the
-final stage's picture to `runs/layout.png`. Build output goes to `build/`.
+targets, hand-off checks) and writes the worst paths by group on the
+sign-off's extraction; `SIGNOFF_FLAGS=--record` has the run write
+`runs/signoff.csv` after a change that moves the main figures. `make handoff`
+builds the hand-off views in `build/flow/handoff`, `make views` copies the
+small ones into `views/`, and `make layout-picture` copies the final stage's
+picture to `runs/layout.png`. Build output goes to `build/`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that [tools/README.rst](tools/README.rst) lists with their versions
@@ -121,5 +127,6 @@ and the step that each runs. The ASAP7 platform is read from
 | `flow/` | layout scripts by stage, checks of the layout and targets |
 | `tools/` | synthesis script and make includes that call the tools |
 | `signoff/` | sign-off configuration and locked limits |
+| `views/` | committed hand-off views: LEF, Liberty at SS and FF, SDC of both modes, pin order, scan chains |
 | `runs/` | table and records of the layout runs, sign-off excerpts |
 | `doc/` | specification and reference documents |
