@@ -119,10 +119,9 @@ straps lie at 180.90 − *y*, and in MY the M9 straps at 357.48 − *x*.
 The static IR drop of the macro alone, fed at its M9 straps, is 1.90% of
 0.7 V at TT, the sign-off's power corner (run 013), against the 3% per rail
 of the specification. The chip's own grid, from the bumps down to these
-straps, must therefore drop no more than 1.10%, because the two drops
-add. The analysis takes 6 mW for
-each ``fakeram7_256x256`` and 1 mW for the ``fakeram_256x64`` on top of their
-Liberty power. The SRAM views are typical only, so the power and drop are
+straps, must therefore drop no more than 1.10%, because the two drops add.
+The analysis takes 6 mW for each ``fakeram7_256x256`` and 1 mW for the
+``fakeram_256x64`` on top of their Liberty power. The SRAM views are typical only, so the power and drop are
 estimates.
 
 Clocks and resets

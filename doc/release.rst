@@ -3,9 +3,11 @@ Release 1.0
 
 Release 1.0 of ``sgm_engine`` is the block at 16 hypothesis lanes, laid out
 in the outline frozen at RTL freeze (357.48 x 180.90 um) and signed off at
-1.188 GHz at SS with OCV, with hold at SS and FF. The release commit carries
-the tag ``v1.0`` in this repository, and the README names its hash, for a copy
-that carries no tags.
+1.188 GHz at SS with OCV, with hold at SS and FF. The release commit is
+86a5afc, tagged ``v1.0`` in this repository.
+Run 014, one ``make signoff`` with ``--release`` from a clean checkout of that
+commit, ended in SIGNOFF PASS with all 31 applicable checks passed and
+nothing open.
 
 Contents
 --------
@@ -57,8 +59,9 @@ Figures
 Every figure below is the sign-off's, from run 013, one ``make signoff`` from a
 clean checkout of commit 903c630, which also wrote ``runs/signoff.csv``. The
 release commit adds to 903c630 only documents and the records of that run.
-Run 014 repeats the whole ``make signoff`` from a clean checkout of the
-release commit with ``--release``, and its record is in ``runs/``.
+Run 014 repeated the whole ``make signoff`` from a clean checkout of the
+release commit with ``--release``, rebuilt the same layout and gave the same
+figures (``runs/014_release_signoff.rst``).
 
 .. list-table::
    :header-rows: 1

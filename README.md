@@ -61,8 +61,12 @@ SIGNOFF PASS with all 30 applicable checks passed (the goals with the die
 area, the four project faults and the rebuilt hand-off views among them;
 frozen, antenna and levels not applicable, record written with `--record`),
 and the scan shift, four-state reset, target and hand-off checks passed on
-its final netlist. Release 1.0 is this design; its whole sign-off with
-`--release` from a clean checkout of the release commit is run 014.
+its final netlist. **Release 1.0** is commit 86a5afc, tagged `v1.0`: run 014
+(`runs/014_release_signoff.rst`), one `make signoff` with `--release` from a
+clean checkout of that commit in 71 minutes, ended in SIGNOFF PASS with all
+31 applicable checks passed, record included, nothing open, the same layout
+and figures as run 013, and the project's checks passed. The commits after
+86a5afc add only the record of run 014 and documents.
 
 Since run 011 the outline is held as the numbers frozen at 98fd45a; the SRAM
 arcs are derated by the corner ratios that `flow/corner_ratios.py` measures
