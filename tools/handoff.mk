@@ -11,10 +11,11 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/sgm_engine.lef $(HANDOFF_TIMING) $(HANDOFF_SDC) 
 handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS)
 	ls -lh $(addprefix $(HANDOFF_DIR)/sgm_engine, .gds .v .spef)
 
-# the small text views, committed in views/
+# the small text views, committed in views/ (release 1.1 in a folder of its own)
+VIEWS_DIR ?= views
 views: $(HANDOFF_VIEWS)
-	mkdir -p views
-	cp $(HANDOFF_VIEWS) views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/
 
 # abstract, netlist, parasitics, layout and scan chains
 $(HANDOFF_LAYOUT) &: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final/sgm_engine.gds flow/handoff.tcl $(FLOW_COMMON)
