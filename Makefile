@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/netlist_sim.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # reference model and generated bench cases
 model-test:
@@ -36,7 +37,7 @@ early: $(FLOW_DIR)/place.def
 
 ci-flow: place flow-check flow-check-test equivalence early
 
-ci: model-test ci-signoff ci-flow
+ci: model-test ci-signoff ci-eco ci-flow
 
 # targets that the sign-off command does not measure, and the check's own failure on a missed summary
 targets: $(FLOW_DIR)/final.odb
@@ -46,13 +47,18 @@ targets-test:
 	! $(PYTHON) flow/check_targets.py tests/cases/targets/missed.summary > /dev/null
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks and the worst paths by group on
-# the sign-off's extraction
+# the sign-off's extraction; release 1.0 first, then the ECO of release 1.1 on its database
 signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
 	  echo $$? > build/signoff/sgm_engine.status
 	$(MAKE) netlist-checks targets targets-test handoff-check-test paths-test
 	$(MAKE) paths PATHS_SPEF=build/signoff/sgm_engine/parasitics/CORNER.spef
+	$(MAKE) eco eco-handoff
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine_eco; \
+	  echo $$? > build/signoff/sgm_engine_eco.status
+	$(MAKE) eco-netlist-checks eco-targets eco-paths
 	test "$$(cat build/signoff/sgm_engine.status)" = 0
+	test "$$(cat build/signoff/sgm_engine_eco.status)" = 0
 
 clean:
-	rm -rf build/sim build/flow build/signoff
+	rm -rf build/sim build/flow build/eco build/signoff

@@ -333,7 +333,8 @@ Configuration registers
 -----------------------
 
 The slave decodes ``ahb_haddr[11:0]``. Registers are 32 bits wide, at word
-addresses. Unlisted bits read 0 and ignore writes.
+addresses. Unlisted bits read 0 and ignore writes. The map is that of release
+1.1. Release 1.0 has the same registers except ``ID`` (see "Releases").
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +419,24 @@ addresses. Unlisted bits read 0 and ignore writes.
      - W1C
      - 0
      - sticky, set by an apply while ``PENDING`` was 1
+   * - 0x01C
+     - ``ID``
+     - [31:16] ``BLOCK``
+     - R
+     - 0x5347
+     - block code, fixed
+   * -
+     -
+     - [15:8] ``MAJOR``
+     - R
+     - 1
+     - major release number
+   * -
+     -
+     - [7:0] ``MINOR``
+     - R
+     - 1
+     - minor release number
 
 Registers 0x000 to 0x010 are the shadow set. Writing them changes nothing on
 the compute side. ``OFF_GRID``, ``STRAY``, ``ROW_ERROR`` and ``ACTIVE`` live on
@@ -442,7 +461,7 @@ no wait state.
      - response
    * - word, or a halfword or byte within a word, at a mapped address
      - OKAY, no wait state; a write updates only its byte lanes
-   * - any size at an address from 0x01C to 0xFFC
+   * - any size at an address from 0x020 to 0xFFC
      - ERROR; a write changes nothing and a read returns 0
    * - ``ahb_hsize`` above 2 (word), or a halfword at an odd address
      - ERROR; a write changes nothing and a read returns 0
@@ -452,6 +471,23 @@ high, then both high. ``ahb_hrdata`` is 0 outside the data phase of a read.
 Back-to-back transfers, and a transfer whose address phase meets the data phase
 of the one before, behave as if apart. A write is followed by a read of the
 same register in the next address phase returns the written value.
+
+Releases
+~~~~~~~~
+
+Release 1.1 differs from release 1.0 only at address 0x01C. In release 1.1 it
+is the read-only register ``ID``, which reads 0x5347_0101. A read of any legal
+size returns the bytes of that word on its byte lanes, as for the other
+registers, and a write completes with OKAY and changes nothing. ``ID`` reads
+the same value from the first transfer after ``hresetn``, since it is a
+constant. Release 1.0 has no register at 0x01C and answers every transfer
+there with ERROR, as it does from 0x020 up, so a write changes nothing and a
+read returns 0.
+
+Software tells the releases apart by a word read of 0x01C. An ERROR response
+means release 1.0. An OKAY response means release 1.1 or later, and ``MAJOR``
+and ``MINOR`` give the release. ``BLOCK`` reads 0x5347 in every release that
+has ``ID``.
 
 Configuration copy
 ------------------

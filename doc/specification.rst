@@ -430,3 +430,46 @@ the core, and the floorplan check fails on any other die or core.
      - 2.0, long side west to east
    * - starting utilization
      - 53%, cells 7,181 um² and macros 25,839 um²
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``ID`` at 0x01C, the one free word of
+the register map, which release 1.0 answered with ERROR. ``ID`` reads
+0x5347_0101: the block code 0x5347 in [31:16], the major release in [15:8] and
+the minor release in [7:0]. Software tells the releases apart by a word read
+of 0x01C. ERROR means release 1.0, and OKAY means a release with ``ID``,
+whose ``MAJOR`` and ``MINOR`` fields name it. :doc:`interface` gives the
+register and the responses of both releases.
+
+The change is a functional ECO on the routed 1.0 database, and the 1.0 RTL,
+constraints and layout scripts stay as they are, so ``make`` still rebuilds
+release 1.0. The RTL, model, bench and case changes of release 1.1 are one
+patch, ``eco/id_register.patch``, which ``make eco-source`` applies to a copy
+of the sources in ``build/eco/src``. ``eco/id_register.tcl`` takes the routed
+1.0 database before fill and adds the decode of 0x01C and the read data of
+``ID`` as new cells in free sites beside the AHB slave, with every base cell
+locked in place. It routes only the new and rewired nets, and the base's fill
+stage, extraction and GDS merge follow. Only ``hclk`` logic changes, so no
+crossing, clock, scan chain or port budget changes.
+
+The ECO keeps the 1.0 next-state logic and adds to it. A legal transfer to
+0x01C now starts a read or write data phase and keeps ``ahb_hreadyout`` high,
+where release 1.0 started an ERROR response. In the data phase of a read of
+0x01C the read data takes the ID word. Each of ``ID[15:0]`` has its own
+AND-OR input into its read data bit, driven by a tie cell of the bit's value,
+and one spare tie cell of each value lies beside them. A later release number
+is then a change of the wires from the ties alone (:doc:`integration`). Bits
+30 and 28 were tied low in release 1.0 and now follow the ID select, and the
+other set bits of the block code join the read data through an OR gate.
+
+Release 1.1 has its own sign-off configuration,
+``signoff/sgm_engine_eco.toml``, with the same locked limits and its own design
+file, ``eco/design.json``, which names the patched sources in ``build/eco/src``
+from the project's root. Its ``[frozen]`` table holds the ports, pins and pin
+order, the outline, the clock tree, the place of every base cell and the wires
+and vias of V7 to M9 to the 1.0 database before fill. Its goals hold the cells
+moved and removed at 0 and the cells added at 80 or fewer. That bound was set
+before the first ECO run: 58 cells of decode, read data, ties and spares, and
+up to 22 buffers from repair. Equivalence is proved against the patched RTL
+synthesized by the base's synthesis script.
