@@ -6,8 +6,8 @@ ECO_CONFIG := signoff/sgm_engine_eco.toml
 ECO_VIEWS := views-1.1
 ECO_COPIED := rtl tb tests model doc
 
-.PHONY: eco eco-source eco-synth eco-layout eco-relayout eco-gds eco-handoff eco-views eco-equivalence \
-        eco-netlist-checks eco-targets eco-paths ci-eco
+.PHONY: eco eco-source eco-synth eco-layout eco-relayout eco-gds eco-handoff eco-views eco-picture \
+        eco-equivalence eco-netlist-checks eco-targets eco-paths ci-eco
 
 # release 1.1: the patch on a copy of the sources, the patched copy synthesized as the equivalence reference, and
 # the ECO on the routed 1.0 database through fill and GDS
@@ -73,6 +73,14 @@ eco-handoff: $(ECO_DIR)/final/sgm_engine.gds
 
 eco-views: eco-handoff
 	$(MAKE) views FLOW_DIR=$(ECO_DIR) $(ECO_HANDOFF_BUILT) VIEWS_DIR=$(ECO_VIEWS)
+
+# the picture in runs/ of the north edge beside the AHB slave, with the ECO's cells in green and its repair
+# buffers in yellow, drawn by eco/image.tcl at 0.04 um a pixel; selection needs the GUI, which runs offscreen
+eco-picture:
+	mkdir -p $(ECO_DIR)/logs
+	FLOW_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit eco/image.tcl \
+	  > $(ECO_DIR)/logs/eco_region.image.log 2>&1
+	cp $(ECO_DIR)/images/eco_region.png runs/eco_region.png
 
 # equivalence of the patched RTL and its synthesis
 eco-equivalence: $(ECO_DIR)/synth/sgm_engine.v
