@@ -207,3 +207,30 @@ its length is odd and true where it is even. ``views/sgm_engine_scan_chains.csv`
 length and polarity, and ``sgm_engine_scan_order.csv`` the flops in order from
 ``scan_in``. After a scan test, ``test_mode`` and ``scan_en`` return to 0 and
 both resets are pulsed before the block is used.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 macro with the ``ID`` register added by a functional
+ECO (:doc:`specification`, "Release 1.1"). Nothing changes at the boundary.
+The outline, pins, pin order, abstract, supply straps, clock tree, scan chains
+and budgets are those of release 1.0, and the ECO's sign-off holds the pins,
+outline, clock tree, base placement and V7 to M9 unchanged against the 1.0
+database. ``make eco-handoff`` writes the views of release 1.1 into
+``build/eco/handoff`` and ``make eco-views`` copies the small ones into
+``views-1.1/``, held there by the ECO's own ``rebuilt`` check, while
+``views/`` stays release 1.0's. The abstract, constraints, pin table and
+chain table of the two releases are equal. The Liberty views of release 1.1
+add timing arcs from ``hclk`` to ``ahb_hrdata[30]`` and ``ahb_hrdata[28]``,
+which were constant in release 1.0, so the chip's AHB read data timing must
+be run again with them. Bits 31, 29 and 27 stay constant.
+
+A later release number can be set by metal alone. Each bit *i* of
+``ID[15:0]`` enters its read data through the AND-OR cell ``eco_id_read_i``,
+whose ``A2`` input is driven by ``eco_id_tie_i``, a ``TIEHIx1`` for a bit
+that reads 1 or a ``TIELOx1`` for a bit that reads 0. To change bit *i*, the
+wire to ``eco_id_read_i/A2`` is moved to a tie cell of the other value, which
+is then the spare ``eco_id_spare_high`` or ``eco_id_spare_low`` beside the
+ties or another bit's tie of that value, since a tie cell can drive several
+inputs. No cell is added, moved or removed, so such a change keeps every cell
+of the 1.1 database in place and changes only the wires of those inputs.

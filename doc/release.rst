@@ -4,7 +4,8 @@ Release 1.0
 Release 1.0 of ``sgm_engine`` is the block at 16 hypothesis lanes, laid out
 in the outline frozen at RTL freeze (357.48 x 180.90 um) and signed off at
 1.188 GHz at SS with OCV, with hold at SS and FF. The release commit is
-86a5afc, tagged ``v1.0`` in this repository.
+86a5afc. Releases are named by their commits, because the repository keeps no
+tags.
 Run 014, one ``make signoff`` with ``--release`` from a clean checkout of that
 commit, ended in SIGNOFF PASS with all 31 applicable checks passed and
 nothing open.

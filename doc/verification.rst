@@ -326,6 +326,54 @@ fault bypasses the first stage rather than taking ``data_out`` from it, since
 synthesis would then remove the unloaded ``settled`` and the scan stage would
 stop where it looks up each second stage.
 
+Release 1.1
+-----------
+
+The bench, model and cases of release 1.1 are part of
+``eco/id_register.patch`` and run from ``build/eco/src`` with the ECO's
+design file, which passes ``+cases=build/eco/src/tests/cases`` to each run.
+The 1.0 bench in ``tb/`` is unchanged and passes on the 1.0 RTL. In the
+patched bench the ``ahb`` run reads ``ID`` as a word, as both halfwords and
+as each byte, writes it at every size and lane and reads it back, checks that
+a write of ``ID`` sets neither ``PENDING`` nor ``APPLY_DROPPED`` and leaves the
+shadow set, and reads it in the first ``hclk`` cycle after four fabric resets.
+The ERROR responses that remain are checked at 0x020, 0x024, 0x03C, 0x09C and
+up, with a halfword at 0x01D and 0x01F and every size above a word at 0x01C.
+``ahb`` and ``reset_fabric`` also check ``ID`` through the model's register
+reads. Both runs fail on the 1.0 RTL at their first read of 0x01C, which
+answers ERROR.
+
+The ECO's faults are two more entries at the end of
+``signoff/sgm_engine_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 10 40
+
+   * - fault
+     - patch
+     - check
+     - how it is caught
+   * - the ECO script ties bit 0 of ``ID`` low
+     - ``eco_id_bit_tied_low.patch``
+     - ``equiv``
+     - The entry's build, ``make eco-relayout``, runs the ECO again on the
+       routed 1.0 database, and ``ahb_hrdata[0]`` of the routed netlist
+       differs from the patched RTL's synthesis.
+   * - the patched AHB slave decodes ``ID`` at word 5 (``APPLY``)
+     - ``eco_id_wrong_word.patch``, a patch of ``eco/id_register.patch``
+     - ``bench``
+     - The entry's build, ``make eco-source``, applies the changed patch
+       again, and ``ahb`` and ``reset_fabric`` fail at their first read of
+       0x01C, which returns 0.
+
+The patched bench compares only the byte lanes of a narrow read, as for every
+other register. It never asserts ``hresetn`` during a data phase at 0x01C,
+and it does not drive a misaligned word there. Its read of ``ID`` in the first
+cycle after ``hresetn`` in ``reset_fabric`` lands in that cycle only because
+the compute reset of that case ends before the fabric reset, so a change of
+either reset's length would move it.
+
 Running the bench
 -----------------
 

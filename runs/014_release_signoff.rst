@@ -1,7 +1,7 @@
 014 release 1.0, whole sign-off with the release bars
 =====================================================
 
-A fresh clone of commit 86a5afc, the release commit tagged ``v1.0``, with an
+A fresh clone of commit 86a5afc, the release commit of 1.0, with an
 empty ``build/`` ran ``make signoff FLOW_THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--release`` once, in 1 h 11 min and at most 12.7 GB, and ended
 with exit status 0. Against run 013 the commit adds only documents and the
