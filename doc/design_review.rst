@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed in two rounds by reading it against the requirements.
+The plan was reviewed in rounds by reading it against the requirements.
 Each row gives the failing case that was found, its severity, the change made
 to the plan or the reason for none, and the bench run or layout run that
 covers it. Bench runs are named by their ``+test=`` argument.
@@ -193,3 +193,67 @@ requirements and the plan.
        this reason.
      - ``left_right_ends``, which fails on the old RTL at exactly the 15
        results concerned
+
+Release 1.1 round
+-----------------
+
+The plan for release 1.1 was read against the requirements, the AHB slave's
+RTL, :doc:`interface` and the 1.0 sign-off configuration before the ECO was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An ECO configuration that names the patched copy's design file still
+       has its files resolved from where the sign-off runs. From the
+       project's root it reads the 1.0 RTL and bench, so ``rtl`` sees ERROR
+       at 0x01C where the ECO netlist answers OKAY with 0x5347_0101, and
+       ``gatesim`` runs a bench that expects ERROR there. Run from the copy,
+       ``lock`` fails on the patched slave.
+     - serious
+     - The ECO has its own design file, ``eco/design.json``, whose RTL,
+       bench, cases, model and specification paths name ``build/eco/src``
+       from the project's root, and its sign-off runs from the root.
+     - the ECO's whole sign-off in run 015, with ``rtl``, ``equiv``,
+       ``bench`` and ``gatesim`` on the patched sources
+   * - E2
+     - The block code 0x5347 sets bits 30 and 28, which then follow a read
+       of ``ID``. The 1.0 allowance lists ``ahb_hrdata[31:27]`` as constant,
+       so the structure check fails on listed names that match nothing, and
+       its reason becomes false.
+     - moderate
+     - The ECO configuration lists only bits 31, 29 and 27, with a reason
+       that holds with ``ID``.
+     - the ECO's ``structure`` check in run 015
+   * - E3
+     - The ECO's Liberty views gain arcs on ``ahb_hrdata[30]`` and ``[28]``.
+       Copied into ``views/``, they fail the base's ``rebuilt`` check, and
+       left out, the 1.1 hand-off has two untimed outputs.
+     - moderate
+     - The views of release 1.1 are committed in ``views-1.1/`` and held by
+       the ECO's own ``[[rebuilt]]`` entries, and ``views/`` stays release
+       1.0's.
+     - ``rebuilt``, 7 of 7 for release 1.0 in run 014 and for release 1.1
+       in run 015
+   * - E4
+     - With a tie cell only for each bit that reads 1, release 1.2 (minor 2)
+       needs an input on bit 1 that does not exist, so a gate must be added
+       and a metal-only ECO fails ``[frozen]`` base_layers.
+     - moderate
+     - Every bit of ``ID[15:0]`` has its own AND-OR input driven by a tie
+       cell of its value, with a spare tie cell of each value beside them.
+     - the ECO netlist (16 ``eco_id_read_*`` AND-OR cells, 16 ties and 2
+       spares), and :doc:`integration`, which says how a later release
+       number is set by metal alone
+
+Lesser points of the same round were taken in as follows. :doc:`interface`
+states both releases, since the bench is written from it. The ECO's faults
+build the ECO database, not the 1.0 layout. The ECO's record has rows of its
+own in ``runs/signoff.csv``.

@@ -13,7 +13,10 @@ measured in that run. Sign-off figures are given in the records.
 
 ``layout.png`` is the picture of the final stage that ``flow/image.tcl``
 draws at 0.2 um a pixel, copied by ``make layout-picture`` from the build of
-the run that the README names.
+the run that the README names. ``eco_region.png`` shows the north edge beside
+the AHB slave after the release 1.1 ECO, with the ECO's cells in green and its
+repair buffers in yellow, drawn by ``eco/image.tcl`` (``make eco-picture``).
+From run 015 on, the rows of ECO runs give the ECO database's figures.
 
 The router's aim and the sign-off
 ---------------------------------

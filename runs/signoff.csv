@@ -18,3 +18,22 @@ sgm_engine,synth_cells,44410
 sgm_engine,throughput_mpixel_s,198.012
 sgm_engine,timed_endpoints,61850
 sgm_engine,wire_length_um,567131
+sgm_engine_eco,bench_cycles,62009
+sgm_engine_eco,bench_cycles_per_pixel,6
+sgm_engine_eco,bench_latency_cycles,420
+sgm_engine_eco,bench_latency_spread_cycles,0
+sgm_engine_eco,bench_result_gap_cycles,6
+sgm_engine_eco,cell_area_um2,9650.68
+sgm_engine_eco,core_area_um2,62361
+sgm_engine_eco,die_area_um2,64668.1
+sgm_engine_eco,excepted_endpoints,984
+sgm_engine_eco,exceptions,10
+sgm_engine_eco,hold_slack_ns,0.01002
+sgm_engine_eco,max_delays_ns,24.1834
+sgm_engine_eco,period_ns,0.8417
+sgm_engine_eco,power_mw,126.823
+sgm_engine_eco,setup_slack_ns,0.108039
+sgm_engine_eco,synth_cells,44355
+sgm_engine_eco,throughput_mpixel_s,198.012
+sgm_engine_eco,timed_endpoints,61854
+sgm_engine_eco,wire_length_um,567314
