@@ -7,7 +7,9 @@ right and prior pixels from the west edge, one every six cycles of a
 paths, checks them left against right and against the prior frame, and
 returns a disparity and a change for each pixel on the east edge, 420 cycles
 later. It is one flat ASAP7 macro with nine 256x256 SRAMs and one 256x64,
-configured over AHB-Lite on a 400 MHz fabric clock.
+configured over AHB-Lite on a 400 MHz fabric clock. Release 1.1 adds the
+read-only `ID` register at 0x01C by a functional ECO on the routed release 1.0
+layout.
 
 ![layout](runs/layout.png)
 
@@ -22,61 +24,62 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 
 ## Targets and results
 
-The figures come from run 013 (`runs/013_closure_signoff.rst`): one `make
-signoff` from a clean checkout of commit 903c630, which rebuilt the layout from
-synthesis to GDS and the hand-off views, ran the whole sign-off, `signoff run
-signoff/sgm_engine.toml`, to SIGNOFF PASS with `--record`, and then the
-project's own checks. The bench figures are the sign-off's own.
+The figures are those of release 1.1, the ECO database, from run 015
+(`runs/015_eco_signoff.rst`): `make eco` on the routed 1.0 database of run
+013's sources, then the ECO's whole sign-off, `signoff run
+signoff/sgm_engine_eco.toml`, to SIGNOFF PASS with `--record`, and the
+project's own checks on the ECO's netlist. The ECO changed no base cell, so
+every figure of the block is release 1.0's (run 013) except those of the AHB
+slave and the cell counts. The bench figures are the sign-off's own.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +108.0 ps at SS | run 013, sign-off |
-| hold | at SS and FF | +10.0 ps at FF, +28.8 ps at SS | run 013, sign-off |
-| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes | run 013, sign-off |
-| horizontal loop | reported with each routed run | +109.7 ps at SS (+30.8 ps in the flow, under the router's aim) | run 013, `make paths` on the sign-off's extraction |
-| SRAM paths | at SS and FF, SRAM arcs derated by the kit's corner ratios | read capture +399.5 ps, inputs +217.0 ps at SS; hold +100.6 and +30.6 ps at FF (estimates) | run 013, `make paths` |
-| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 013, sign-off |
-| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 013, sign-off bench |
-| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 013, sign-off bench |
-| cells as placed | about 52,000 | 49,992 placed before the tree, 60,386 routed (taps aside) | run 013 |
-| SLVT | at most 32% of cells | 14.8% | run 013, `make targets` |
-| outline | about 2:1, 53% at start, fixed at RTL freeze | 357.48 x 180.90 um die (64,668 um², goal at most 64,700), 53.0% at floorplan, 57.3% routed | run 013, sign-off goals |
-| port registers | within 30 ps of the mean arrival | 17.9 ps, clock skew 29.7 ps | run 013, sign-off |
-| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations, 0 router markers | run 013, sign-off and flow |
-| static IR drop | at most 3% per rail | 1.90% (estimate) | run 013, sign-off |
-| power | on the sustained workload | 126.8 mW at TT (estimate: SRAM views are typical only) | run 013, sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 013, sign-off |
-| coverage | 90% of lines and branches | 100% and 99.3% | run 013, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95% | run 013, sign-off |
-| project faults | each caught | 4 of 4 | run 013, sign-off |
-| equivalence | final netlist equal to the RTL | pass | run 013, sign-off |
-| hand-off views | equal to the ones built | 7 of 7 | run 013, sign-off `rebuilt` |
-| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 013, `make netlist-checks` |
+| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +108.0 ps at SS | run 015, sign-off |
+| hold | at SS and FF | +10.0 ps at FF, +28.8 ps at SS | run 015, sign-off |
+| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes; AHB inputs +764.6 ps and outputs +640.2 ps at SS (+795.4 and +691.7 in release 1.0) | run 015, sign-off and `make eco-paths` |
+| horizontal loop | reported with each routed run | +109.7 ps at SS (+30.8 ps in the flow, under the router's aim) | run 015, `make eco-paths` on the sign-off's extraction |
+| SRAM paths | at SS and FF, SRAM arcs derated by the kit's corner ratios | read capture +399.5 ps, inputs +217.0 ps at SS; hold +100.6 and +30.6 ps at FF (estimates) | run 015, `make eco-paths` |
+| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 015, sign-off |
+| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 015, sign-off bench |
+| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 015, sign-off bench |
+| cells as placed | about 52,000 | 49,992 placed before the tree, 60,450 routed (taps aside) | runs 013 and 015 |
+| ECO | no base cell moved or removed, cells added within the estimate | 0 moved, 0 removed, 0 resized, 62 added (at most 80), 121 nets rerouted; ports, pins, outline, clock tree and V7 to M9 unchanged | run 015, sign-off `frozen` and goals |
+| SLVT | at most 32% of cells | 14.8% | run 015, `make eco-targets` |
+| outline | about 2:1, 53% at start, fixed at RTL freeze | 357.48 x 180.90 um die (64,668 um², goal at most 64,700), 53.0% at floorplan, 57.3% routed | run 015, sign-off goals |
+| port registers | within 30 ps of the mean arrival | 17.9 ps | run 015, sign-off |
+| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations, 0 router markers | run 015, sign-off and flow |
+| static IR drop | at most 3% per rail | 1.90% (estimate) | run 015, sign-off |
+| power | on the sustained workload | 126.8 mW at TT (estimate: SRAM views are typical only) | run 015, sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 015, sign-off |
+| coverage | 90% of lines and branches | 100% and 99.3% of the patched sources | run 015, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, drawn from the patched sources | run 015, sign-off |
+| project faults | each caught | 2 of 2 of the ECO (4 of 4 of release 1.0 in run 014) | run 015, sign-off |
+| equivalence | final netlist equal to the RTL | pass against the resynthesized patched RTL | run 015, sign-off |
+| hand-off views | equal to the ones built | 7 of 7 in `views-1.1/` | run 015, sign-off `rebuilt` |
+| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 015, `make eco-netlist-checks` |
 
 ## Status
 
-The block is **signed off** at the frozen outline: run 013, one `make
+Release 1.0 is **signed off** at the frozen outline. Run 013, one `make
 signoff` from a clean checkout of commit 903c630 in 74 minutes, ended in
-SIGNOFF PASS with all 30 applicable checks passed (the goals with the die
-area, the four project faults and the rebuilt hand-off views among them;
-frozen, antenna and levels not applicable, record written with `--record`),
-and the scan shift, four-state reset, target and hand-off checks passed on
-its final netlist. **Release 1.0** is commit 86a5afc, tagged `v1.0`: run 014
+SIGNOFF PASS with all 30 applicable checks passed, and the project's checks
+passed on its final netlist. **Release 1.0** is commit 86a5afc: run 014
 (`runs/014_release_signoff.rst`), one `make signoff` with `--release` from a
-clean checkout of that commit in 71 minutes, ended in SIGNOFF PASS with all
-31 applicable checks passed, record included, nothing open, the same layout
-and figures as run 013, and the project's checks passed. The commits after
-86a5afc add only the record of run 014 and documents.
+clean checkout of that commit, ended in SIGNOFF PASS with 31 checks passed
+and nothing open. Releases are named by their commits, since the repository
+keeps no tags.
 
-Since run 011 the outline is held as the numbers frozen at 98fd45a; the SRAM
-arcs are derated by the corner ratios that `flow/corner_ratios.py` measures
-on the kit (late 1.56 at SS, early 0.677 at FF); the pins are placed from
-`flow/pins.csv`; the hand-off builds standalone SDC files, a chain table and
-a pin table, and commits the small views in `views/`; `make paths` records
-the worst path of each group; four project faults are planted by the
-sign-off; and the left-right test compares in seven bits, where it had
-accepted disparities 63 and 0 as neighbours (the only RTL change since the
-freeze, found by reasoning and shown by the new `left_right_ends` bench run).
+Release 1.1 is the ECO of the `ID` register (`eco/`, and "Release 1.1" in
+[doc/specification.rst](doc/specification.rst)). The 1.0 RTL, constraints
+and layout scripts are unchanged, so `make` rebuilds the 1.0 database, and
+`make eco` applies `eco/id_register.patch` to a copy of the sources and runs
+`eco/id_register.tcl` on the routed 1.0 database before fill. The ECO's own
+sign-off, with the same locked limits, a `[frozen]` table against the 1.0
+database and goals on the cells added, moved and removed, passed all 31
+applicable checks in run 015 on the working build, with `--record`, and the
+project's checks passed on the ECO's netlist. Not yet run: the ECO from a
+clean checkout in one `make signoff`, and the ECO's sign-off with
+`--release`.
 
 Open weaknesses, none of which the sign-off fails: the rtl check rests on
 20,000 random cycles for 80 of 45,116 compare points, and equiv and rtl
@@ -94,7 +97,12 @@ netlist with the kit's cell models, so the netlist checks run in the
 four-state simulator; the flow's timing reads one extraction for both
 corners, and the hand-off SDC carries the SRAM derates of SS and FF together;
 the worst-path report times the `scan_en` tree on a shift budget that the
-constraints do not state.
+constraints do not state. For release 1.1: the patched bench compares only the
+byte lanes of a narrow read of `ID`, never asserts `hresetn` during a data
+phase at 0x01C, and reads `ID` in the first cycle after `hresetn` only
+because of the reset lengths of its cases; the AHB hold figures before and
+after the ECO are the flow's own timing, not the sign-off's; make follows
+file dates, so a checkout newer than a kept `build/` rebuilds every stage.
 
 ## Using it
 
@@ -102,10 +110,13 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the model's tests, the sign-off checks `lock`, `design`, `bench` and
-`mutants`, the flow through placement with the floorplan check, the
-equivalence check of the synthesized netlist and the early sign-off of the
-placed layout. `make test` runs the model's tests and the twelve bench runs
+It runs the model's tests, the sign-off checks `lock`, `design`, `bench`,
+`coverage` and `mutants`, the ECO's `lock`, `design` and `bench` on the
+patched sources of release 1.1, the flow through placement with the
+floorplan check, the equivalence check of the synthesized netlist and the
+early sign-off of the placed layout. Every other check of the ECO, coverage
+and mutants of the patched sources among them, is left to `make signoff` for
+time. `make test` runs the model's tests and the twelve bench runs
 alone, and `make test LANES=24` the bench at 24 lanes. `make signoff` rebuilds
 everything from synthesis to GDS and the hand-off views, runs the whole
 sign-off and then the project's own checks (scan shift, four-state reset,
@@ -114,7 +125,12 @@ sign-off's extraction; `SIGNOFF_FLAGS=--record` has the run write
 `runs/signoff.csv` after a change that moves the main figures. `make handoff`
 builds the hand-off views in `build/flow/handoff`, `make views` copies the
 small ones into `views/`, and `make layout-picture` copies the final stage's
-picture to `runs/layout.png`. Build output goes to `build/`.
+picture to `runs/layout.png`. After the base, `make signoff` runs `make eco
+eco-handoff`, the ECO's whole sign-off and the project's checks on the ECO
+database (`eco-netlist-checks`, `eco-targets`, `eco-paths`), and fails if
+either sign-off fails. `make eco` builds release 1.1 in `build/eco`, `make
+eco-handoff` its views in `build/eco/handoff` and `make eco-views` copies the
+small ones into `views-1.1/`. Build output goes to `build/`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that [tools/README.rst](tools/README.rst) lists with their versions
@@ -130,7 +146,9 @@ and the step that each runs. The ASAP7 platform is read from
 | `constraints/` | the SDC of both modes |
 | `flow/` | layout scripts by stage, checks of the layout and targets |
 | `tools/` | synthesis script and make includes that call the tools |
-| `signoff/` | sign-off configuration and locked limits |
-| `views/` | committed hand-off views: LEF, Liberty at SS and FF, SDC of both modes, pin order, scan chains |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1, and the locked limits |
+| `views/` | committed hand-off views of release 1.0: LEF, Liberty at SS and FF, SDC of both modes, pin order, scan chains |
+| `views-1.1/` | the same views of release 1.1 |
+| `eco/` | release 1.1: the patch of RTL, model, bench and cases, the ECO script, its design file and picture script |
 | `runs/` | table and records of the layout runs, sign-off excerpts |
 | `doc/` | specification and reference documents |
