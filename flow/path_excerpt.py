@@ -23,6 +23,8 @@ GROUPS = (
     ("all", "hold", "FF", "func", "all paths"),
     ("sram_read", "hold", "FF", "func", "SRAM read capture"),
     ("sram_inputs", "hold", "FF", "func", "into the SRAMs"),
+    ("ahb_inputs", "hold", "FF", "func", "ahb_ inputs"),
+    ("ahb_outputs", "hold", "FF", "func", "ahb_ outputs"),
 )
 
 # setup slack under this share of the capture clock's period is flagged

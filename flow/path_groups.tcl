@@ -155,6 +155,8 @@ if {$mode eq "func" && $corner eq "SS"} {
     report_group all hold
     report_group sram_read hold -from $macro_clocks -to $registers
     report_group sram_inputs hold -from $registers -to $macro_inputs
+    report_group ahb_inputs hold -from [get_ports ahb_* -filter "direction == input"]
+    report_group ahb_outputs hold -to [get_ports ahb_* -filter "direction == output"]
 } else {
     error "no path groups for mode $mode at $corner"
 }
