@@ -221,8 +221,8 @@ written.
      - The ECO has its own design file, ``eco/design.json``, whose RTL,
        bench, cases, model and specification paths name ``build/eco/src``
        from the project's root, and its sign-off runs from the root.
-     - the ECO's whole sign-off in run 015, with ``rtl``, ``equiv``,
-       ``bench`` and ``gatesim`` on the patched sources
+     - the ECO's whole sign-off in runs 015 and 016, with ``rtl``,
+       ``equiv``, ``bench`` and ``gatesim`` on the patched sources
    * - E2
      - The block code 0x5347 sets bits 30 and 28, which then follow a read
        of ``ID``. The 1.0 allowance lists ``ahb_hrdata[31:27]`` as constant,
@@ -231,7 +231,7 @@ written.
      - moderate
      - The ECO configuration lists only bits 31, 29 and 27, with a reason
        that holds with ``ID``.
-     - the ECO's ``structure`` check in run 015
+     - the ECO's ``structure`` check in runs 015 and 016
    * - E3
      - The ECO's Liberty views gain arcs on ``ahb_hrdata[30]`` and ``[28]``.
        Copied into ``views/``, they fail the base's ``rebuilt`` check, and
@@ -240,8 +240,7 @@ written.
      - The views of release 1.1 are committed in ``views-1.1/`` and held by
        the ECO's own ``[[rebuilt]]`` entries, and ``views/`` stays release
        1.0's.
-     - ``rebuilt``, 7 of 7 for release 1.0 in run 014 and for release 1.1
-       in run 015
+     - ``rebuilt``, 7 of 7 for each release in run 016
    * - E4
      - With a tie cell only for each bit that reads 1, release 1.2 (minor 2)
        needs an input on bit 1 that does not exist, so a gate must be added

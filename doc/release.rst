@@ -1,5 +1,94 @@
+Releases
+========
+
+Each release is named by its commit, since the repository keeps no tags.
+The latest release comes first.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the read-only register ``ID`` at 0x01C, which
+reads 0x5347_0101, added by a functional ECO on the routed 1.0 database. The
+release commit is df11e79. Run 016, one ``make signoff`` from a clean
+checkout of that commit, rebuilt release 1.0 and signed it off, then built
+the ECO and signed it off, and the project's checks passed on both. Run 017,
+the ECO's sign-off with ``--release`` on the ECO database of run 015, ended in
+SIGNOFF PASS with all 32 applicable checks passed and nothing open. The
+sources of the ECO at df11e79 equal those of run 017's checkout (eb09de4),
+which differs only in documents and the worst-path report, and run 016
+rebuilt the same 1.0 and ECO databases as the working build, DEF for DEF.
+
+Contents
+~~~~~~~~
+
+Release 1.1 holds everything of release 1.0, unchanged, and adds
+``eco/id_register.patch`` (the RTL, model, bench and case changes),
+``eco/id_register.tcl`` (the ECO on the routed 1.0 database),
+``eco/design.json`` and ``signoff/sgm_engine_eco.toml`` (its design file and
+sign-off configuration), two faults in ``tests/faults/`` and the views in
+``views-1.1/``. The RTL, model, bench and cases of release 1.1 exist only as
+the patched copy in ``build/eco/src``, which ``make eco-source`` writes.
+
+Views
+~~~~~
+
+``make eco-handoff`` writes the views of release 1.1 into
+``build/eco/handoff``, as ``make handoff`` does for release 1.0, and ``make
+eco-views`` copies the LEF abstract, the Liberty views at SS and FF, the SDC
+of both modes, the pin order and the scan chains into ``views-1.1/``. The
+ECO's ``rebuilt`` check holds them equal to the ones just built. Only the
+Liberty views differ from release 1.0's, by the arcs of ``ahb_hrdata[30]``
+and ``[28]`` (:doc:`integration`).
+
+Figures
+~~~~~~~
+
+Every figure of the block that the ECO does not touch is release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - release 1.1 (runs 015 and 016)
+   * - setup slack at SS, hold slack at FF
+     - at least 0
+     - +108.0 ps, +10.0 ps
+   * - AHB inputs and outputs, setup at SS
+     - at least 0
+     - +764.6 ps, +640.2 ps (1.0: +795.4, +691.7)
+   * - AHB inputs and outputs, hold at FF
+     - at least 0
+     - +16.2 ps, +61.1 ps (1.0: +18.3, +60.7)
+   * - cells added, moved, removed, resized
+     - at most 80, 0, 0
+     - 62, 0, 0, 0
+   * - nets rerouted
+     - recorded
+     - 121
+   * - ports, pins, pin order, outline, clock tree, V7 to M9
+     - unchanged from release 1.0
+     - unchanged
+   * - cells routed
+     - about 52,000 as placed
+     - 60,450
+   * - static IR drop, power on the workload
+     - at most 3%, reported
+     - 1.90%, 126.8 mW (estimates)
+   * - ECO faults
+     - each caught
+     - 2 of 2
+
+Open weaknesses
+~~~~~~~~~~~~~~~
+
+Those of release 1.0 stand. The patched bench compares only the byte lanes of
+a narrow read of ``ID``, never asserts ``hresetn`` during a data phase at
+0x01C, and reads ``ID`` in the first cycle after ``hresetn`` only because of
+the reset lengths of its cases.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``sgm_engine`` is the block at 16 hypothesis lanes, laid out
 in the outline frozen at RTL freeze (357.48 x 180.90 um) and signed off at
@@ -11,7 +100,7 @@ commit, ended in SIGNOFF PASS with all 31 applicable checks passed and
 nothing open.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the RTL with its reference model and testbench, the
 constraints of both modes, the synthesis and layout scripts, the sign-off
@@ -21,7 +110,7 @@ left-right comparison of ``rtl/sgm_check.sv``, which now takes seven bits
 (:doc:`design_review`, H4).
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +144,7 @@ checkout of the release commit equal the committed ones. The sign-off's
 supplies, clocks and tests the macro.
 
 Figures
--------
+~~~~~~~
 
 Every figure below is the sign-off's, from run 013, one ``make signoff`` from a
 clean checkout of commit 903c630, which also wrote ``runs/signoff.csv``. The
@@ -117,7 +206,7 @@ figures (``runs/014_release_signoff.rst``).
      - 4 of 4
 
 Open weaknesses
----------------
+~~~~~~~~~~~~~~~
 
 None of these fails the sign-off. They are listed in the README as well.
 

@@ -99,19 +99,27 @@ changed, and the sign-off counts 121 rerouted. The router left no marker.
    * - outputs, setup at SS (sign-off extraction, ``make paths``)
      - +691.7 ps
      - +640.2 ps
-   * - inputs, hold at FF (the ECO stage's own timing)
-     - +7.2 ps
-     - +7.4 ps
-   * - outputs, hold at FF (the ECO stage's own timing)
-     - +43.5 ps
-     - +44.0 ps
+   * - inputs, hold at FF (sign-off extraction, ``make paths``)
+     - +18.3 ps
+     - +16.2 ps
+   * - outputs, hold at FF (sign-off extraction, ``make paths``)
+     - +60.7 ps
+     - +61.1 ps
+   * - inputs and outputs, hold at FF (the ECO stage's own timing)
+     - +7.2 ps, +43.5 ps
+     - +7.4 ps, +44.0 ps
    * - whole block, setup at SS and hold at FF (sign-off)
      - +108.0 ps, +10.0 ps
      - +108.0 ps, +10.0 ps
 
-The 1.0 figures for setup are run 013's (``runs/013_worst_paths.rst``), and
-the 1.1 figures are in ``runs/015_worst_paths.rst``. The worst setup paths of
-both AHB groups are the 1.0 logic, slowed slightly by the added loads.
+The 1.0 figures for setup are run 013's (``runs/013_worst_paths.rst``), those
+for hold run 016's, whose report has the AHB hold groups
+(``runs/016_worst_paths.rst``), and the 1.1 figures are in
+``runs/015_worst_paths.rst``. The worst setup paths of both AHB groups are
+the 1.0 logic, slowed slightly by the added loads. The worst AHB input hold
+path of release 1.1 runs from ``ahb_hwrite`` through the new next-state OR of
+``data_read``, 2.1 ps shorter than the 1.0 path through a hold buffer into
+``data_write``.
 
 From the synthesized netlist to GDS the 1.0 layout takes 6 min 34 s on eight
 threads. From the routed 1.0 database to GDS the ECO takes 78 s: 27 s for the
@@ -135,4 +143,4 @@ The views of release 1.1 are committed in ``views-1.1/``. Against ``views/``,
 the abstract, both SDC files, the pin table and the chain table are equal,
 and the Liberty views add the arcs of ``ahb_hrdata[30]`` and ``[28]``.
 
-Not run here: the ECO from a clean checkout, which is the next run.
+Not run here: the ECO from a clean checkout, which run 016 did.

@@ -14,4 +14,5 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 013,closure_signoff,903c630,make signoff from a clean checkout with --record,+16.4,0.0,+4.0,0,0,9872.0,60386,57.27,+30.8
 014,release_signoff,86a5afc,make signoff from a clean checkout with --release,+16.4,0.0,+4.0,0,0,9872.0,60386,57.27,+30.8
 015,eco_signoff,ebd2774,ECO on the routed 1.0 database to GDS and the ECO's sign-off with --record,+16.4,0.0,+4.0,0,0,9876.9,60450,57.27,+30.8
+016,clean_signoff_both_releases,df11e79,make signoff from a clean checkout: release 1.0 then the ECO of release 1.1,+16.4,0.0,+4.0,0,0,9876.9,60450,57.27,+30.8
 017,eco_release_signoff,eb09de4,the ECO's sign-off with --release on the build of run 015,+16.4,0.0,+4.0,0,0,9876.9,60450,57.27,+30.8

@@ -24,39 +24,40 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 
 ## Targets and results
 
-The figures are those of release 1.1, the ECO database, from run 015
-(`runs/015_eco_signoff.rst`): `make eco` on the routed 1.0 database of run
-013's sources, then the ECO's whole sign-off, `signoff run
-signoff/sgm_engine_eco.toml`, to SIGNOFF PASS with `--record`, and the
-project's own checks on the ECO's netlist. The ECO changed no base cell, so
-every figure of the block is release 1.0's (run 013) except those of the AHB
-slave and the cell counts. The bench figures are the sign-off's own.
+The figures are those of release 1.1, the ECO database, from run 016
+(`runs/016_clean_signoff.rst`): one `make signoff` from a clean checkout of
+commit df11e79, which rebuilt release 1.0 from synthesis to GDS and signed it
+off, then built the ECO on the routed 1.0 database and ran its whole
+sign-off, `signoff run signoff/sgm_engine_eco.toml`, to SIGNOFF PASS, and the
+project's own checks on both. The ECO changed no base cell, so every figure
+of the block is release 1.0's except those of the AHB slave and the cell
+counts. The bench figures are the sign-off's own.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +108.0 ps at SS | run 015, sign-off |
-| hold | at SS and FF | +10.0 ps at FF, +28.8 ps at SS | run 015, sign-off |
-| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes; AHB inputs +764.6 ps and outputs +640.2 ps at SS (+795.4 and +691.7 in release 1.0) | run 015, sign-off and `make eco-paths` |
-| horizontal loop | reported with each routed run | +109.7 ps at SS (+30.8 ps in the flow, under the router's aim) | run 015, `make eco-paths` on the sign-off's extraction |
-| SRAM paths | at SS and FF, SRAM arcs derated by the kit's corner ratios | read capture +399.5 ps, inputs +217.0 ps at SS; hold +100.6 and +30.6 ps at FF (estimates) | run 015, `make eco-paths` |
-| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 015, sign-off |
-| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 015, sign-off bench |
-| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 015, sign-off bench |
-| cells as placed | about 52,000 | 49,992 placed before the tree, 60,450 routed (taps aside) | runs 013 and 015 |
-| ECO | no base cell moved or removed, cells added within the estimate | 0 moved, 0 removed, 0 resized, 62 added (at most 80), 121 nets rerouted; ports, pins, outline, clock tree and V7 to M9 unchanged | run 015, sign-off `frozen` and goals |
-| SLVT | at most 32% of cells | 14.8% | run 015, `make eco-targets` |
-| outline | about 2:1, 53% at start, fixed at RTL freeze | 357.48 x 180.90 um die (64,668 um², goal at most 64,700), 53.0% at floorplan, 57.3% routed | run 015, sign-off goals |
-| port registers | within 30 ps of the mean arrival | 17.9 ps | run 015, sign-off |
-| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations, 0 router markers | run 015, sign-off and flow |
-| static IR drop | at most 3% per rail | 1.90% (estimate) | run 015, sign-off |
-| power | on the sustained workload | 126.8 mW at TT (estimate: SRAM views are typical only) | run 015, sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 015, sign-off |
-| coverage | 90% of lines and branches | 100% and 99.3% of the patched sources | run 015, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, drawn from the patched sources | run 015, sign-off |
-| project faults | each caught | 2 of 2 of the ECO (4 of 4 of release 1.0 in run 014) | run 015, sign-off |
-| equivalence | final netlist equal to the RTL | pass against the resynthesized patched RTL | run 015, sign-off |
-| hand-off views | equal to the ones built | 7 of 7 in `views-1.1/` | run 015, sign-off `rebuilt` |
-| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 015, `make eco-netlist-checks` |
+| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +108.0 ps at SS | run 016, sign-off |
+| hold | at SS and FF | +10.0 ps at FF, +28.8 ps at SS | run 016, sign-off |
+| fabric clock and scan shift | 2.5 ns, 10 ns | met in both modes; AHB inputs +764.6 ps and outputs +640.2 ps at SS, hold +16.2 and +61.1 ps at FF (release 1.0: +795.4, +691.7, +18.3, +60.7) | run 016, sign-off and `make eco-paths` |
+| horizontal loop | reported with each routed run | +109.7 ps at SS (+30.8 ps in the flow, under the router's aim) | run 016, `make eco-paths` on the sign-off's extraction |
+| SRAM paths | at SS and FF, SRAM arcs derated by the kit's corner ratios | read capture +399.5 ps, inputs +217.0 ps at SS; hold +100.6 and +30.6 ps at FF (estimates) | run 016, `make eco-paths` |
+| throughput | at least 166 Mpixel/s | 198.0 Mpixel/s (6 cycles a pixel) | run 016, sign-off |
+| latency | constant, at most 448 cycles | 420 cycles, spread 0 | run 016, sign-off bench |
+| result cadence | no gap in the six-cycle grid over 40 rows | longest gap 6 cycles | run 016, sign-off bench |
+| cells as placed | about 52,000 | 49,992 placed before the tree, 60,450 routed (taps aside) | run 016 |
+| ECO | no base cell moved or removed, cells added within the estimate | 0 moved, 0 removed, 0 resized, 62 added (at most 80), 121 nets rerouted; ports, pins, outline, clock tree and V7 to M9 unchanged | run 016, sign-off `frozen` and goals |
+| SLVT | at most 32% of cells | 14.8% | run 016, `make eco-targets` |
+| outline | about 2:1, 53% at start, fixed at RTL freeze | 357.48 x 180.90 um die (64,668 um², goal at most 64,700), 53.0% at floorplan, 57.3% routed | run 016, sign-off goals |
+| port registers | within 30 ps of the mean arrival | 17.9 ps | run 016, sign-off |
+| routing | signals to M7, supply on M8 and M9 | 0 opens, 0 router violations, 0 router markers | run 016, sign-off and flow |
+| static IR drop | at most 3% per rail | 1.90% (estimate) | run 016, sign-off |
+| power | on the sustained workload | 126.8 mW at TT (estimate: SRAM views are typical only) | run 016, sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 016, sign-off |
+| coverage | 90% of lines and branches | 100% and 99.3% of the patched sources | run 016, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%, drawn from the patched sources | run 016, sign-off |
+| project faults | each caught | 2 of 2 of the ECO (4 of 4 of release 1.0 in run 014) | run 016, sign-off |
+| equivalence | final netlist equal to the RTL | pass against the resynthesized patched RTL | run 016, sign-off |
+| hand-off views | equal to the ones built | 7 of 7 in `views-1.1/`, 7 of 7 in `views/` | run 016, sign-off `rebuilt` |
+| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 016, `make eco-netlist-checks` |
 
 ## Status
 
@@ -69,17 +70,21 @@ clean checkout of that commit, ended in SIGNOFF PASS with 31 checks passed
 and nothing open. Releases are named by their commits, since the repository
 keeps no tags.
 
-Release 1.1 is the ECO of the `ID` register (`eco/`, and "Release 1.1" in
-[doc/specification.rst](doc/specification.rst)). The 1.0 RTL, constraints
-and layout scripts are unchanged, so `make` rebuilds the 1.0 database, and
-`make eco` applies `eco/id_register.patch` to a copy of the sources and runs
-`eco/id_register.tcl` on the routed 1.0 database before fill. The ECO's own
-sign-off, with the same locked limits, a `[frozen]` table against the 1.0
-database and goals on the cells added, moved and removed, passed all 31
-applicable checks in run 015 on the working build, with `--record`, and the
-project's checks passed on the ECO's netlist. Not yet run: the ECO from a
-clean checkout in one `make signoff`, and the ECO's sign-off with
-`--release`.
+**Release 1.1** is commit df11e79, the ECO of the `ID` register (`eco/`,
+and "Release 1.1" in [doc/specification.rst](doc/specification.rst)). The
+1.0 RTL, constraints and layout scripts are unchanged, so `make` rebuilds the
+1.0 database, and `make eco` applies `eco/id_register.patch` to a copy of
+the sources and runs `eco/id_register.tcl` on the routed 1.0 database before
+fill. The ECO has its own sign-off configuration with the same locked
+limits, a `[frozen]` table against the 1.0 database and goals on the cells
+added, moved and removed. Run 016, one `make signoff` from a clean checkout
+of df11e79 in 1 h 58 min, ended in SIGNOFF PASS for release 1.0 (31 checks,
+record and the four faults among them) and for the ECO (32 checks, frozen,
+goals, record and its two faults among them), and the project's checks passed on
+both; it rebuilt the same 1.0 and ECO layouts as the working build, DEF for
+DEF. Run 017, the ECO's sign-off with `--release` on that ECO database, passed
+32 checks with record 21 of 21 and nothing open. Run 015 recorded the ECO's
+figures. The commits after df11e79 add only records and documents.
 
 Open weaknesses, none of which the sign-off fails: the rtl check rests on
 20,000 random cycles for 80 of 45,116 compare points, and equiv and rtl
@@ -100,9 +105,8 @@ the worst-path report times the `scan_en` tree on a shift budget that the
 constraints do not state. For release 1.1: the patched bench compares only the
 byte lanes of a narrow read of `ID`, never asserts `hresetn` during a data
 phase at 0x01C, and reads `ID` in the first cycle after `hresetn` only
-because of the reset lengths of its cases; the AHB hold figures before and
-after the ECO are the flow's own timing, not the sign-off's; make follows
-file dates, so a checkout newer than a kept `build/` rebuilds every stage.
+because of the reset lengths of its cases; make follows file dates, so a
+checkout newer than a kept `build/` rebuilds every stage.
 
 ## Using it
 
