@@ -3,10 +3,15 @@ FLOW_THREADS ?= 8
 LANES ?= 16
 PYTHON ?= python3
 FLOW_HOOKS ?= tools/pnr_hooks.tcl
-export FLOW_DIR FLOW_THREADS FLOW_HOOKS
-
+# the constraints that every stage reads, and the source list that synthesis reads with what it depends on; the
+# fast grade names its own (tools/fast.mk)
+FLOW_SDC ?= constraints/sgm_engine.sdc
+SYNTH_LIST ?= rtl/files.f
 RTL_FILES := $(shell cat rtl/files.f)
-FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc
+SYNTH_INPUTS ?= rtl/files.f $(RTL_FILES)
+export FLOW_DIR FLOW_THREADS FLOW_HOOKS FLOW_SDC
+
+FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc $(FLOW_SDC)
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_report.tcl
 
 .PHONY: synth floorplan pins power scan place cts route eco final gds layout-signoff layout-picture flow-images flow-check flow-check-test paths paths-test equivalence
@@ -24,9 +29,10 @@ final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final/sgm_engine.gds
 
 # synthesis
-$(FLOW_DIR)/synth/sgm_engine.v: rtl/files.f $(RTL_FILES) constraints/sgm_engine.sdc tools/synth.tcl
+$(FLOW_DIR)/synth/sgm_engine.v: $(SYNTH_INPUTS) $(sort constraints/sgm_engine.sdc $(FLOW_SDC)) tools/synth.tcl
 	mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
-	gatesyn tools/synth.tcl $(FLOW_DIR)/synth $(LANES) $(FLOW_THREADS) > $(FLOW_DIR)/logs/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(FLOW_DIR)/synth $(LANES) $(FLOW_THREADS) $(SYNTH_LIST) $(FLOW_SDC) \
+	  > $(FLOW_DIR)/logs/synth.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/synth.log; exit 1; }
 	cat $(FLOW_DIR)/synth/summary.txt
 

@@ -1,6 +1,9 @@
-lassign $argv out_dir lanes threads rtl_list
+lassign $argv out_dir lanes threads rtl_list sdc_file
 if {$rtl_list eq ""} {
     set rtl_list rtl/files.f
+}
+if {$sdc_file eq ""} {
+    set sdc_file constraints/sgm_engine.sdc
 }
 file mkdir $out_dir
 set_thread_count $threads
@@ -53,7 +56,7 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 read_rtl -top sgm_engine -parameter LANES=$lanes -ignore_assertions {*}$sources
 set unit_separator /
-read_sdc -read_dir /opt/signoff constraints/sgm_engine.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $out_dir/stages
 
