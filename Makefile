@@ -14,6 +14,7 @@ include tools/flow.mk
 include tools/netlist_sim.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/fast.mk
 
 # reference model and generated bench cases
 model-test:

@@ -22,7 +22,11 @@ if {$mode eq "shift"} {
     set clk_period 10000.0
     set hclk_period 10000.0
 } else {
+    # releases 1.0 and 1.1 run clk at 841.7 ps; the fast grade's constraints (sgm_engine_fast.sdc) set its period first
     set clk_period 841.7
+    if {[info exists ::grade_clk_period]} {
+        set clk_period $::grade_clk_period
+    }
     set hclk_period 2500.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]

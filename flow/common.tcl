@@ -6,6 +6,12 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
+# the constraints: those of releases 1.0 and 1.1, or the file that FLOW_SDC names (the fast grade's)
+set constraints_file constraints/sgm_engine.sdc
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+    set constraints_file $::env(FLOW_SDC)
+}
+
 set threads 8
 if {[info exists ::env(FLOW_THREADS)]} {
     set threads $::env(FLOW_THREADS)
@@ -42,7 +48,7 @@ proc read_libraries {} {
 
 proc read_constraints {} {
     global platform_dir
-    read_sdc constraints/sgm_engine.sdc
+    read_sdc $::constraints_file
     source $platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3

@@ -38,7 +38,7 @@ set ::sdc_mode $mode
 set ::flow_corner {SS FF}
 set ::clock_tree_built 1
 set ::timing_view 1
-read_sdc constraints/sgm_engine.sdc
+read_sdc $constraints_file
 
 file mkdir $handoff_dir
 set sdc_file $handoff_dir/sgm_engine_$mode.sdc
@@ -50,7 +50,7 @@ set lines [split [string trimright [read $written] \n] \n]
 close $written
 file delete $sdc_file.written
 set sdc [open $sdc_file w]
-puts $sdc "# constraints of sgm_engine in mode $mode, written by make handoff with flow/handoff_sdc.tcl from constraints/sgm_engine.sdc on the routed database"
+puts $sdc "# constraints of sgm_engine in mode $mode, written by make handoff with flow/handoff_sdc.tcl from $constraints_file on the routed database"
 puts $sdc "# the SRAM arcs carry the late derate of SS and the early derate of FF, the pair that bounds both corners"
 puts $sdc "# port delays count from the clock arrival at the register that -reference_pin names, the one nearest the mean"
 puts $sdc "set_units -time ps -capacitance fF"

@@ -29,7 +29,7 @@ read_def $flow_dir/final/sgm_engine.def
 # timed wrongly until the parasitics are read again, so the SPEF is read before and after them
 read_spef $spef_file
 set ::clock_tree_built 1
-read_sdc constraints/sgm_engine.sdc
+read_sdc $constraints_file
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
