@@ -46,6 +46,9 @@ targets: $(FLOW_DIR)/final.odb
 
 targets-test:
 	! $(PYTHON) flow/check_targets.py tests/cases/targets/missed.summary > /dev/null
+	$(PYTHON) flow/check_targets.py tests/cases/targets/met.summary > /dev/null
+	! $(PYTHON) flow/check_targets.py tests/cases/targets/met.summary \
+	  --loop-paths tests/cases/targets/loop_missed.tsv > /dev/null
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks and the worst paths by group on
 # the sign-off's extraction; release 1.0 first, then the ECO of release 1.1 on its database

@@ -29,11 +29,41 @@ def read_summary(path):
     return figures
 
 
+# the setup slack of the horizontal loop in a worst-path report of flow/path_groups.tcl, timed at SS on the
+# sign-off's extraction
+def read_loop_slack(path):
+    with open(path) as report:
+        lines = report.read().splitlines()
+    if not lines or not lines[0].startswith("group\tside\tcorner"):
+        sys.exit(f"{path}: not a worst-path report")
+    found = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) < 10:
+            sys.exit(f"{path}:{number}: cannot read '{line}'")
+        if fields[:4] == ["horizontal_loop", "setup", "SS", "func"]:
+            try:
+                found.append(float(fields[5]))
+            except ValueError:
+                sys.exit(f"{path}:{number}: '{fields[5]}' is not a number")
+    if len(found) != 1:
+        sys.exit(f"{path}: {len(found)} rows of the horizontal loop's setup at SS in func, not one")
+    return found[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("summary", help="the summary of the last layout stage")
+    parser.add_argument("--loop-paths", help="a worst-path report whose horizontal loop slack replaces the flow's")
     arguments = parser.parse_args()
     figures = read_summary(arguments.summary)
+
+    # the fast grade holds the loop on the sign-off's extraction and keeps the flow's figure beside it
+    if arguments.loop_paths:
+        if "horizontal_loop_slack_ps" in figures:
+            print(f"INFO horizontal_loop_slack_flow_ps {figures['horizontal_loop_slack_ps']:g} (flow, router's aim)")
+        figures["horizontal_loop_slack_ps"] = read_loop_slack(arguments.loop_paths)
+        print(f"INFO horizontal_loop_slack_ps from {arguments.loop_paths}")
 
     misses = 0
     for name, kind, bound, meaning in LIMITS:
