@@ -1,8 +1,9 @@
 Clock-domain crossings
 ======================
 
-``sgm_engine`` has two clocks, ``clk`` at 841.7 ps and ``hclk`` at 2.5 ns,
-which are asynchronous to each other. Only the configuration slave
+``sgm_engine`` has two clocks, ``clk`` and ``hclk``, which are asynchronous to
+each other. ``clk`` runs at 841.7 ps in releases 1.0 and 1.1 and at 673.4 ps in
+the fast grade, and ``hclk`` at 2.5 ns. Only the configuration slave
 ``sgm_ahb_regs`` runs on ``hclk``, so every crossing in the block lies between
 it and ``sgm_config_sync`` on ``clk``. Every single-bit level crosses through
 ``sgm_sync``, a two-flop synchronizer whose flops have no reset, so that they
@@ -86,7 +87,7 @@ into ``clk`` registers to one ``clk`` period, which leaves at least one period
 of settled data at the copy.
 
 ``apply_ack`` has no ``rst`` term. ``reload_wanted`` rises at *R*\ :sub:`0` + 1 and ``rst`` would clear the ack at
-*R*\ :sub:`0` + 4, only three ``clk`` periods (2.5 ns) later, which is about
+*R*\ :sub:`0` + 4, only three ``clk`` periods (2.53 ns) later, which is about
 one ``hclk`` period. If the fabric side saw the ack fall before the reload
 rise, ``PENDING`` could read 0 for a cycle and let an apply change the set
 during the reload. The ack falls only with the synchronized request instead,
@@ -100,9 +101,10 @@ after that with ``hresetn_synced`` high. Until then the set that the compute
 side would take follows the applied set, and only this last sample is used.
 ``sgm_stream_in`` raises ``stripe_start`` from its input registers, so a stripe
 start sampled at *R* + 5 also takes its set at *R* + 6, from the same mux. The
-table follows the worst case, in which every crossing path takes its full
-bound of one ``clk`` period and the first stage of each synchronizer resolves
-one cycle late. Times count from *t*\ :sub:`0`, the edge *R*\ :sub:`0` + 1.
+table follows the worst case at 841.7 ps, in which every crossing path takes
+its full bound of one ``clk`` period and the first stage of each synchronizer
+resolves one cycle late. Times count from *t*\ :sub:`0`, the edge
+*R*\ :sub:`0` + 1.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +144,7 @@ edge. ``hresetn`` fell at most 1.25 ns after the edge before it, and the
 constraints bound its path to ``u_hresetn_sync`` to one more ``clk`` period,
 so it arrives by *H*\ :sub:`0` − 0.41 ns. With a late first stage,
 ``hresetn_synced`` is low within three more ``clk`` periods, by
-*H*\ :sub:`0` + 2.11 ns. The last copy or reload sample that can still take
+*H*\ :sub:`0` + 2.12 ns. The last copy or reload sample that can still take
 the old set comes no later, while the clear comes at *H*\ :sub:`0` + 7.5 ns.
 A copy therefore never takes a set that is being cleared, and a copy just
 before the reset takes the old set whole.
@@ -159,3 +161,158 @@ The bench runs ``ahb``, ``reset_fabric``, ``reset_compute`` and
 access in the first cycle after ``hresetn``. Simulation has no metastability
 and no path delay, so the margins above rest on the bounds in the constraints
 and on this argument, not on a run.
+
+Fast grade
+----------
+
+The fast grade runs ``clk`` at 673.4 ps with the RTL behaviour, the
+synchronizers and the ``hclk`` of release 1.1. The constraints write each
+crossing bound in ``clk`` periods, so the bounds shrink with the grade's
+period while the fabric side keeps its 2.5 ns. The crossings, their schemes and
+the arguments above stay as they are, apart from the figures in this section
+and the minimum length of ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 12 12 18
+
+   * - crossing path
+     - bound
+     - at 841.7 ps
+     - at 673.4 ps
+     - first stage resolves in, at 673.4 ps
+   * - ``apply_req`` to ``u_apply_req_sync``
+     - 1 ``clk`` period
+     - 0.84 ns
+     - 0.67 ns
+     - 640.2 ps
+   * - ``hresetn`` port to ``u_hresetn_sync``
+     - the port's 1.25 ns (half an ``hclk`` period) and 1 ``clk`` period
+     - 2.09 ns
+     - 1.92 ns
+     - 640.2 ps
+   * - ``apply_ack``, ``reload_pending`` and ``status_levels`` to their
+       synchronizers on ``hclk``
+     - 1 ``clk`` period
+     - 0.84 ns
+     - 0.67 ns
+     - 2466.8 ps
+   * - ``applied[62:0]`` to the ``clk`` registers
+     - 1 ``clk`` period
+     - 0.84 ns
+     - 0.67 ns
+     - not synchronized
+
+The first stage of a synchronizer has one period of its receiving clock, less
+the setup of the second stage, to resolve. Every flop, the synchronizers'
+included, is an ``SDFHx1`` after the floorplan. The kit's SS Liberty for RVT
+sequential cells (``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib``, 0.63 V, 100 C)
+gives ``SDFHx1_ASAP7_75t_R`` a setup on ``D`` of 33.2 ps for rising data and
+20.0 ps for falling data, at 40 ps transition on ``D`` and ``CLK``. The
+resolution time on ``clk`` is therefore 673.4 − 33.2 = 640.2 ps, against
+808.5 ps at 841.7 ps, and on ``hclk`` it stays 2466.8 ps. The largest setup in
+the table, 86.0 ps at 320 ps on ``D`` and 5 ps on ``CLK``, would still leave
+587.4 ps. The LVT and SLVT forms of the cell have less setup than the RVT form.
+
+The reload after ``rst_n`` is worked again below under the same worst case as
+in `Reload after rst_n`_, with every crossing path at its bound and the first
+stage of ``u_reload_sync`` resolving one ``hclk`` cycle late. Times count from
+*t*\ :sub:`0`, the edge *R*\ :sub:`0` + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - event
+     - after *t*\ :sub:`0`
+     - at 841.7 ps
+     - at 673.4 ps
+   * - ``reload_pending`` reaches ``u_reload_sync``, at most
+     - 1 ``clk``
+     - 0.84 ns
+     - 0.67 ns
+   * - ``PENDING`` reads 1, at most
+     - 1 ``clk`` and 3 ``hclk``
+     - 8.34 ns
+     - 8.17 ns
+   * - the last apply that can change the set reaches the ``clk`` registers,
+       at most
+     - 2 ``clk`` and 3 ``hclk``
+     - 9.18 ns
+     - 8.85 ns
+   * - last sample of the reload, ``rst_n`` low for 8 cycles
+     - 12 ``clk``
+     - 10.10 ns
+     - 8.08 ns
+   * - last sample of the reload, ``rst_n`` low for 9 cycles
+     - 13 ``clk``
+     - 10.94 ns
+     - 8.75 ns
+   * - last sample of the reload, ``rst_n`` low for 10 cycles
+     - 14 ``clk``
+     - 11.78 ns
+     - 9.43 ns
+
+A reset of *N* cycles has *R* = *R*\ :sub:`0` + *N* − 1, so the last sample at
+*R* + 6 comes *N* + 4 ``clk`` periods after *t*\ :sub:`0`. The set is stable at
+the sample when *N* + 2 ``clk`` periods exceed three ``hclk`` periods (7.5 ns),
+which needs *N* of at least 7 at 841.7 ps and at least 10 at 673.4 ps. With
+eight cycles at the grade's period the sample comes 0.77 ns before the last
+apply has settled, so the reload can take a torn set and the first stripe after
+the reset can run with, for example, the old ``WIDTH`` and the new ``P2_DISP``.
+Nine cycles still leave the sample 0.09 ns early. The fast grade therefore
+requires ``rst_n`` low for at least ten ``clk`` cycles (6.73 ns, the same time
+as eight cycles at 841.7 ps). This leaves 0.58 ns of margin, and 3.08 ns when
+the synchronizer resolves on time. Releases 1.0 and 1.1 keep their minimum of
+eight cycles (Interface of sgm_engine, section Resets).
+
+The other figures of the arguments above change as follows. Times of the
+fabric reset count from *H*\ :sub:`0`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - figure
+     - cycles
+     - at 841.7 ps
+     - at 673.4 ps
+   * - earliest copy after the applied set changes, more than
+     - 2 ``clk``
+     - 1.68 ns
+     - 1.35 ns
+   * - ``reload_wanted`` rising to the ``rst`` edge that ``apply_ack``
+       ignores
+     - 3 ``clk``
+     - 2.53 ns
+     - 2.02 ns
+   * - ``reload_pending`` high, at least
+     - *N* + 4 ``clk``, *N* at its minimum
+     - 10.10 ns
+     - 9.43 ns
+   * - ``hresetn`` reaches ``u_hresetn_sync``, at the latest
+     - 1.25 ns and 1 ``clk`` after the edge before *H*\ :sub:`0`
+     - −0.41 ns
+     - −0.58 ns
+   * - ``hresetn_synced`` low, at the latest
+     - 3 ``clk`` more
+     - 2.12 ns
+     - 1.44 ns
+   * - fabric side clears the applied set
+     - 3 ``hclk``
+     - 7.50 ns
+     - 7.50 ns
+
+Each keeps the order that its argument needs. The bound still leaves at least
+one ``clk`` period of settled data at the earliest copy. Three ``clk`` periods
+are now 0.48 ns short of one ``hclk`` period, which is why ``apply_ack`` falls
+only with the synchronized request and not with ``rst``. The last copy that
+can take the old set still comes 6.06 ns before the fabric side clears it.
+
+The bench runs release 1.1's cases at the grade's ``clk`` period, so its resets
+and applies see the grade's ratio of ``clk`` to ``hclk``, and its ``rst_n``
+pulses last ten and twelve cycles. Its simulation has no crossing delay and no
+metastability, so it cannot show the torn reload of an eight-cycle reset. The
+ten-cycle minimum and the margins in this section rest on the timing argument
+and on the sign-off's crossing and timing checks of the grade, which hold each
+crossing path to its bound at 673.4 ps, and not on a simulation.
