@@ -12,6 +12,22 @@ if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
     set constraints_file $::env(FLOW_SDC)
 }
 
+# grade settings: empty for releases 1.0 and 1.1, fast for the fast grade
+set grade ""
+if {[info exists ::env(FLOW_GRADE)]} {
+    set grade $::env(FLOW_GRADE)
+}
+
+# repair at 673.4 ps under the router's aim swapped SLVT in at every stage, to 38% of the cells after routing, so from
+# the clock tree on the fast grade sizes and buffers but keeps each cell's threshold voltage (runs/018 and 019)
+set repair_vt {}
+proc hold_threshold_voltages {} {
+    if {$::grade eq "fast"} {
+        set_opt_config -keep_sizing_vt 1
+        set ::repair_vt -skip_vt_swap
+    }
+}
+
 set threads 8
 if {[info exists ::env(FLOW_THREADS)]} {
     set threads $::env(FLOW_THREADS)

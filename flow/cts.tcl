@@ -123,11 +123,12 @@ report_clock_tree cts_built
 
 # repair
 # the SRAM inputs ask 50 ps of hold, which their library states; the margin covers what wires add at extraction
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+hold_threshold_voltages
+repair_timing -setup {*}$repair_vt
+repair_timing -hold -hold_margin 5 {*}$repair_vt
 
 # room for the hold buffers moves cells on late paths; the second pass may not take the hold buffers out again
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal {*}$repair_vt
 detailed_placement
 estimate_parasitics -placement
 

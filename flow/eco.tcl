@@ -40,14 +40,15 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0 || $capacitanc
     # slew and load first, then only the timing that misses; hold repair also pads ends that meet narrowly,
     # which resizes cells for nothing when hold is met
     global_route -start_incremental
+    hold_threshold_voltages
     if {$slew_before > 0 || $capacitance_before > 0} {
         with_test_controls_free { repair_design }
     }
     if {[worst_slack -max] < 0.0} {
-        repair_timing -setup -skip_buffer_removal -setup_margin 3
+        repair_timing -setup -skip_buffer_removal -setup_margin 3 {*}$repair_vt
     }
     if {min([worst_slack -min -scene slow], [worst_slack -min -scene fast]) < 0.0} {
-        repair_timing -hold
+        repair_timing -hold {*}$repair_vt
     }
     detailed_placement
 

@@ -19,9 +19,10 @@ global_route -congestion_report_file $report_dir/route.congestion -congestion_it
 # hold goes without the 5 ps margin of the tree stage, since sign-off reads hold 5 to 7 ps better than the flow
 estimate_parasitics -global_routing
 global_route -start_incremental
+hold_threshold_voltages
 with_test_controls_free { repair_design }
-repair_timing -setup -skip_buffer_removal
-repair_timing -hold
+repair_timing -setup -skip_buffer_removal {*}$repair_vt
+repair_timing -hold {*}$repair_vt
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
