@@ -103,7 +103,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after a first placement"
 
-# faults: to come
+# the grade's own constraints relaxed to the clk period of releases 1.0 and 1.1
+[[fault]]
+patch = "tests/faults/fast_period_relaxed.patch"
+fails = "sdc"
+
+# a fault of release 1.0's RTL reaches the grade's bench through the patched copy
+[[fault]]
+patch = "tests/faults/horizontal_minimum_late.patch"
+build = "make fast-source"
+fails = "bench"
 
 # the small hand-off views of the fast grade, which make fast-views copies from the grade's hand-off build
 [[rebuilt]]
