@@ -28,8 +28,18 @@ eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final/sgm_engine.gds
 
+# settings kept in the stamps: those that laypnr reads, and the thread count of synthesis and the stages
+FLOW_STAMP_VALUES = FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_GRADE=$(FLOW_GRADE)
+STAGE_STAMP_VALUES = $(FLOW_STAMP_VALUES) FLOW_THREADS=$(FLOW_THREADS)
+
 # synthesis
-$(FLOW_DIR)/synth/sgm_engine.v: $(SYNTH_INPUTS) $(sort constraints/sgm_engine.sdc $(FLOW_SDC)) tools/synth.tcl
+$(STAMP_DIR)/synth/sgm_engine.v.md5: $(SYNTH_INPUTS) $(sort constraints/sgm_engine.sdc $(FLOW_SDC)) tools/synth.tcl
+$(STAMP_DIR)/synth/sgm_engine.v.md5: private STAMP_VALUES = LANES=$(LANES) FLOW_THREADS=$(FLOW_THREADS) \
+  SYNTH_LIST=$(SYNTH_LIST) FLOW_SDC=$(FLOW_SDC)
+# the sources that the list names are stamped as well, which for a patched copy are the copy's own files
+$(STAMP_DIR)/synth/sgm_engine.v.md5: private STAMP_FILES = $(SYNTH_LIST) $(shell cat $(SYNTH_LIST) 2> /dev/null)
+
+$(FLOW_DIR)/synth/sgm_engine.v: $(STAMP_DIR)/synth/sgm_engine.v.md5
 	mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
 	gatesyn tools/synth.tcl $(FLOW_DIR)/synth $(LANES) $(FLOW_THREADS) $(SYNTH_LIST) $(FLOW_SDC) \
 	  > $(FLOW_DIR)/logs/synth.log 2>&1 \
@@ -37,17 +47,21 @@ $(FLOW_DIR)/synth/sgm_engine.v: $(SYNTH_INPUTS) $(sort constraints/sgm_engine.sd
 	cat $(FLOW_DIR)/synth/summary.txt
 
 # layout, one database a stage
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth/sgm_engine.v flow/floorplan.tcl $(FLOW_COMMON)
-$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/floorplan.odb flow/pins.tcl $(FLOW_COMMON)
-$(FLOW_DIR)/power.odb: $(FLOW_DIR)/pins.odb flow/power.tcl $(FLOW_COMMON)
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb flow/scan.tcl $(FLOW_COMMON)
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb flow/place.tcl $(FLOW_COMMON)
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_CORNERS)
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_CORNERS)
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_CORNERS)
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/final.tcl $(FLOW_CORNERS)
+$(STAMP_DIR)/floorplan.odb.md5: $(FLOW_DIR)/synth/sgm_engine.v flow/floorplan.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/pins.odb.md5: $(FLOW_DIR)/floorplan.odb flow/pins.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/power.odb.md5: $(FLOW_DIR)/pins.odb flow/power.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/scan.odb.md5: $(FLOW_DIR)/power.odb flow/scan.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/place.odb.md5: $(FLOW_DIR)/scan.odb flow/place.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/cts.odb.md5: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_CORNERS)
+$(STAMP_DIR)/route.odb.md5: $(FLOW_DIR)/cts.odb flow/route.tcl $(FLOW_CORNERS)
+$(STAMP_DIR)/eco.odb.md5: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_CORNERS)
+$(STAMP_DIR)/final.odb.md5: $(FLOW_DIR)/eco.odb flow/final.tcl $(FLOW_CORNERS)
+$(STAMP_DIR)/%.odb.md5: private STAMP_VALUES = $(STAGE_STAMP_VALUES)
+# what a stage writes beside its database, for a dry run's view of the rules that read it
+$(STAMP_DIR)/%.odb.md5: private STAMP_OUTPUTS = $(patsubst $(STAMP_DIR)/%.odb.md5,$(FLOW_DIR)/%.odb $(FLOW_DIR)/%.def,$@)
+$(STAMP_DIR)/final.odb.md5: private STAMP_OUTPUTS = $(addprefix $(FLOW_DIR)/final,.odb .def /sgm_engine.def /sgm_engine.v)
 
-$(FLOW_DIR)/%.odb:
+$(FLOW_DIR)/%.odb: $(STAMP_DIR)/%.odb.md5
 	mkdir -p $(FLOW_DIR)/logs
 	laypnr -exit flow/$*.tcl > $(FLOW_DIR)/logs/$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/$*.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen FLOW_STAGE=$* openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/$*.image.log 2>&1
@@ -58,7 +72,9 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 $(FLOW_DIR)/final/sgm_engine.def $(FLOW_DIR)/final/sgm_engine.v: $(FLOW_DIR)/final.odb ;
 
 # layout merged with the kit's cell layouts in KLayout; the SRAMs have no layout in the kit and stay empty
-$(FLOW_DIR)/final/sgm_engine.gds: $(FLOW_DIR)/final/sgm_engine.def flow/gds.py
+$(STAMP_DIR)/final/sgm_engine.gds.md5: $(FLOW_DIR)/final/sgm_engine.def flow/gds.py
+
+$(FLOW_DIR)/final/sgm_engine.gds: $(STAMP_DIR)/final/sgm_engine.gds.md5
 	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final/sgm_engine.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 

@@ -18,20 +18,32 @@ views: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/
 
 # abstract, netlist, parasitics, layout and scan chains
-$(HANDOFF_LAYOUT) &: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final/sgm_engine.gds flow/handoff.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/handoff/layout.md5: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final/sgm_engine.gds flow/handoff.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/handoff/layout.md5: private STAMP_VALUES = $(FLOW_STAMP_VALUES)
+$(STAMP_DIR)/handoff/layout.md5: private STAMP_TARGETS = $(HANDOFF_LAYOUT)
+
+$(HANDOFF_LAYOUT) &: $(STAMP_DIR)/handoff/layout.md5
 	mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
 	HANDOFF_VIEW=layout laypnr -exit flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_layout.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/handoff_layout.log; exit 1; }
 	touch $(HANDOFF_LAYOUT)
 
 # timing views, each corner in a session of its own
-$(HANDOFF_DIR)/sgm_engine_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_COMMON)
+HANDOFF_TIMING_STAMPS := $(patsubst $(FLOW_DIR)/%,$(STAMP_DIR)/%.md5,$(HANDOFF_TIMING))
+$(HANDOFF_TIMING_STAMPS): $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_TIMING_STAMPS): private STAMP_VALUES = $(FLOW_STAMP_VALUES)
+
+$(HANDOFF_DIR)/sgm_engine_%.lib: $(STAMP_DIR)/handoff/sgm_engine_%.lib.md5
 	mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
 	HANDOFF_VIEW=$* laypnr -exit flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/handoff_$*.log; exit 1; }
 
 # constraints of each mode, then read back on the hand-off netlist in a fresh session
-$(HANDOFF_DIR)/sgm_engine_%.sdc: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/sgm_engine.v flow/handoff_sdc.tcl $(FLOW_COMMON)
+HANDOFF_SDC_STAMPS := $(patsubst $(FLOW_DIR)/%,$(STAMP_DIR)/%.md5,$(HANDOFF_SDC))
+$(HANDOFF_SDC_STAMPS): $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/sgm_engine.v flow/handoff_sdc.tcl $(FLOW_COMMON)
+$(HANDOFF_SDC_STAMPS): private STAMP_VALUES = $(FLOW_STAMP_VALUES)
+
+$(HANDOFF_DIR)/sgm_engine_%.sdc: $(STAMP_DIR)/handoff/sgm_engine_%.sdc.md5
 	mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
 	HANDOFF_MODE=$* laypnr -exit flow/handoff_sdc.tcl > $(FLOW_DIR)/logs/handoff_sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/handoff_sdc_$*.log; exit 1; }
@@ -40,12 +52,14 @@ $(HANDOFF_DIR)/sgm_engine_%.sdc: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/sgm_engine
 	tail -n 1 $(FLOW_DIR)/logs/handoff_sdc_check_$*.log
 
 # pin order of the final layout, which must equal the table that the pins stage placed from
-$(HANDOFF_DIR)/sgm_engine_pins.csv: $(FLOW_DIR)/final/sgm_engine.def flow/pin_table.py flow/pins.csv
+$(STAMP_DIR)/handoff/sgm_engine_pins.csv.md5: $(FLOW_DIR)/final/sgm_engine.def flow/pin_table.py flow/pins.csv
+
+$(HANDOFF_DIR)/sgm_engine_pins.csv: $(STAMP_DIR)/handoff/sgm_engine_pins.csv.md5
 	mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) flow/pin_table.py $< --output $@ --compare flow/pins.csv || { rm -f $@; exit 1; }
+	$(PYTHON) flow/pin_table.py $(FLOW_DIR)/final/sgm_engine.def --output $@ --compare flow/pins.csv || { rm -f $@; exit 1; }
 
 # the pins stage places every pin from the committed table
-$(FLOW_DIR)/pins.odb: flow/pins.csv
+$(STAMP_DIR)/pins.odb.md5: flow/pins.csv
 
 # both checks of the hand-off on a bad input: a pin table with px_valid moved, and constraints that match nothing
 handoff-check-test: $(FLOW_DIR)/final/sgm_engine.def $(HANDOFF_DIR)/sgm_engine.v
