@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 
 all: place
 
+include tools/stamps.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/netlist_sim.mk
@@ -38,7 +39,7 @@ early: $(FLOW_DIR)/place.def
 
 ci-flow: place flow-check flow-check-test equivalence early
 
-ci: model-test ci-signoff ci-eco ci-flow
+ci: model-test ci-signoff ci-eco ci-fast ci-flow
 
 # targets that the sign-off command does not measure, and the check's own failure on a missed summary
 targets: $(FLOW_DIR)/final.odb
@@ -51,7 +52,7 @@ targets-test:
 	  --loop-paths tests/cases/targets/loop_missed.tsv > /dev/null
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks and the worst paths by group on
-# the sign-off's extraction; release 1.0 first, then the ECO of release 1.1 on its database
+# the sign-off's extraction; release 1.0 first, then the ECO of release 1.1 on its database, then the fast grade
 signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
 	  echo $$? > build/signoff/sgm_engine.status
@@ -61,8 +62,13 @@ signoff: gds handoff
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine_eco; \
 	  echo $$? > build/signoff/sgm_engine_eco.status
 	$(MAKE) eco-netlist-checks eco-targets eco-paths
+	$(MAKE) fast-gds fast-handoff
+	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine_fast; \
+	  echo $$? > build/signoff/sgm_engine_fast.status
+	$(MAKE) fast-flow-check fast-netlist-checks fast-targets
 	test "$$(cat build/signoff/sgm_engine.status)" = 0
 	test "$$(cat build/signoff/sgm_engine_eco.status)" = 0
+	test "$$(cat build/signoff/sgm_engine_fast.status)" = 0
 
 clean:
-	rm -rf build/sim build/flow build/eco build/signoff
+	rm -rf build/sim build/flow build/eco build/fast build/signoff

@@ -77,8 +77,7 @@
   "flow": {
     "config": "tools/fast.mk",
     "sdc": [
-      "constraints/sgm_engine_fast.sdc",
-      "constraints/sgm_engine.sdc"
+      "constraints/sgm_engine_fast.sdc"
     ]
   },
   "goal": {
