@@ -37,3 +37,22 @@ sgm_engine_eco,synth_cells,44355
 sgm_engine_eco,throughput_mpixel_s,198.012
 sgm_engine_eco,timed_endpoints,61854
 sgm_engine_eco,wire_length_um,567314
+sgm_engine_fast,bench_cycles,62028
+sgm_engine_fast,bench_cycles_per_pixel,6
+sgm_engine_fast,bench_latency_cycles,420
+sgm_engine_fast,bench_latency_spread_cycles,0
+sgm_engine_fast,bench_result_gap_cycles,6
+sgm_engine_fast,cell_area_um2,10402.9
+sgm_engine_fast,core_area_um2,62361
+sgm_engine_fast,die_area_um2,64668.1
+sgm_engine_fast,excepted_endpoints,984
+sgm_engine_fast,exceptions,10
+sgm_engine_fast,hold_slack_ns,0.009494
+sgm_engine_fast,max_delays_ns,23.8468
+sgm_engine_fast,period_ns,0.6734
+sgm_engine_fast,power_mw,161.933
+sgm_engine_fast,setup_slack_ns,0.03402
+sgm_engine_fast,synth_cells,46059
+sgm_engine_fast,throughput_mpixel_s,247.5
+sgm_engine_fast,timed_endpoints,61854
+sgm_engine_fast,wire_length_um,568788
