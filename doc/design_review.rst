@@ -256,3 +256,68 @@ Lesser points of the same round were taken in as follows. :doc:`interface`
 states both releases, since the bench is written from it. The ECO's faults
 build the ECO database, not the 1.0 layout. The ECO's record has rows of its
 own in ``runs/signoff.csv``.
+
+Fast grade round
+----------------
+
+The plan for the fast grade was read against the requirements, the grade's
+limits and the release 1.0 records, and its budgets were worked again at
+673.4 ps before the first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With every crossing at its bound of one ``clk`` period, the last apply
+       that can change the applied set reaches the ``clk`` registers 8.85 ns
+       after the reload starts, and the last sample after an eight-cycle
+       ``rst_n`` comes at 8.08 ns. The first stripe after the reset can run
+       with a torn set. The bench has no crossing delay and cannot show it.
+     - serious
+     - The grade requires ``rst_n`` low for at least ten ``clk`` cycles
+       (6.73 ns), which gives 9.43 ns and 0.58 ns of margin.
+     - :doc:`crossings`, section "Fast grade", and :doc:`integration`, section
+       "Fast grade", and the grade's ``crossings`` check in run 020
+   * - F2
+     - The grade draws more power than release 1.1, so a chip built to the
+       1.1 integration notes, which leave 1.10% of IR drop to the chip,
+       exceeds 3% in all. The limits also kept the SRAM power of 1.188 GHz.
+     - serious
+     - The grade's limits take 7.5 and 1.25 mW for the SRAMs, and the grade's
+       integration notes give the chip's share from the grade's own drop.
+     - the grade's ``ir`` check in run 020, and :doc:`integration`, section
+       "Fast grade"
+   * - F3
+     - The target script holds the horizontal loop's slack as the flow writes
+       it under the router's aim, which reads the loop about 80 ps worse than
+       the sign-off. A fix sized to the sign-off's figure leaves the script
+       failing.
+     - serious
+     - For the grade, ``make fast-targets`` takes the loop's slack from the
+       worst paths timed on the sign-off's extraction and prints the flow's
+       figure beside it.
+     - ``make fast-targets`` in run 020, the loop's two figures in runs 018 to
+       020, and ``targets-test``, which sees the option fail on a missed loop
+   * - F4
+     - The stream has no back-pressure and its ports are synchronous to
+       ``clk``, so the grade delivers its rate only if the chip's clock and
+       the warp block and post-filter move to 673.4 ps.
+     - moderate
+     - The integration notes state the chip's ``clk``, the neighbours'
+       period and budgets, the pixel interval within a row, the reset length,
+       the IR share and the latency in time.
+     - :doc:`integration`, section "Fast grade"
+
+Lesser points of the same round were taken in as follows. The hold buffers on
+the ``px_`` inputs take 2.1 to 2.7 times as long at SS as at FF, and only
+padding beyond what hold needs could be given back. The grade's worst path at
+SS is such an input and meets setup, so the padding stands. The floorplan
+check keeps its 54.5% tolerance, since the grade's floorplan stands at 53.61%.
+The bench runs at the grade's period. ``ID`` reads the same in release 1.1 and
+the grade, so software cannot tell the grades apart by it.

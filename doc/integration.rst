@@ -234,3 +234,70 @@ is then the spare ``eco_id_spare_high`` or ``eco_id_spare_low`` beside the
 ties or another bit's tie of that value, since a tie cell can drive several
 inputs. No cell is added, moved or removed, so such a change keeps every cell
 of the 1.1 database in place and changes only the wires of those inputs.
+
+Fast grade
+----------
+
+The fast grade is release 1.1 laid out again for ``clk`` at 1.485 GHz
+(:doc:`specification`, "Fast grade"). The outline, pins, pin order, allowed
+orientations, halo, obstructions, supply straps, scan chains and port
+budgets are those of release 1.1, and so are the function and the register
+map. ``make fast-handoff`` writes the grade's views into
+``build/fast/handoff`` and ``make fast-views`` copies the small ones into
+``views-fast/``, held there by the grade's own ``rebuilt`` check. The
+abstract, the pin table and the chain table read as those of release 1.1,
+while the Liberty views and the SDC carry the grade's period and delays.
+
+The grade delivers its rate only in a chip that moves with it. The figures
+below are the sign-off's, from run 020.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement of the grade
+   * - ``clk``
+     - 1.485 GHz (673.4 ps), ten times the 148.5 MHz pixel clock; at
+       1.188 GHz the grade is release 1.1 in function but gives 198 Mpixel/s
+   * - warp block
+     - meets 673.4 ps with its side of the 380 ps ``px_`` budget, and
+       presents a pixel every six ``clk`` cycles (4.04 ns) within a row
+   * - post-filter
+     - meets 673.4 ps with its side of the 420 ps ``res_`` budget
+   * - ``rst_n``
+     - asserted for at least ten ``clk`` cycles (6.73 ns) and released
+       synchronously to ``clk`` (:doc:`crossings`, "Fast grade")
+   * - latency
+     - 420 ``clk`` cycles, 282.8 ns from a pixel to its result
+   * - IR drop left to the chip
+     - 0.17% of 0.7 V on ``VDD`` and 0.92% on ``VSS``, below release 1.1's
+       1.10%
+   * - power
+     - 161.9 mW at TT on the sustained workload (estimate), against 126.8 mW
+       for release 1.1
+
+The macro's own static drop, fed at its M9 straps, is 2.83% (19.8 mV) on
+``VDD`` and 2.08% (14.6 mV) on ``VSS`` at TT, with 7.5 mW for each
+``fakeram7_256x256`` and 1.25 mW for the ``fakeram_256x64`` on top of their
+Liberty power, the specified SRAM power scaled with the access rate. Both
+drops peak at a leaf clock buffer near the middle of the die. The drops add,
+so the chip's grid from the bumps to these straps may drop no more than the
+shares above. The SRAM views are typical only, so power and drop are
+estimates.
+
+The chip balances its ``clk`` and ``hclk`` trees to the mean register
+arrivals of the grade, which differ from those of release 1.1. The registers
+on port paths lie within 10.5 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean register arrival at SS (ps)
+     - at FF (ps)
+   * - ``clk``
+     - 227.9
+     - 140.2
+   * - ``hclk``
+     - 62.8
+     - 36.9

@@ -546,7 +546,9 @@ Resets
 ------
 
 Both resets are asserted for at least eight cycles of their own clock and
-released synchronously to it.
+released synchronously to it. The fast grade, whose ``clk`` runs at 673.4 ps,
+needs ``rst_n`` asserted for at least ten cycles of ``clk`` (:doc:`crossings`,
+section "Fast grade").
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~

@@ -473,3 +473,88 @@ moved and removed at 0 and the cells added at 80 or fewer. That bound was set
 before the first ECO run: 58 cells of decode, read data, ties and spares, and
 up to 22 buffers from repair. Equivalence is proved against the patched RTL
 synthesized by the base's synthesis script.
+
+Fast grade
+----------
+
+The fast grade is release 1.1 with ``clk`` at 673.4 ps (1.485 GHz), ten times
+the 148.5 MHz pixel clock, which gives 247.5 Mpixel/s at six cycles a pixel.
+The function, the register map, the ports, the pin table and pin order, the
+outline and the latency of 420 cycles stay those of release 1.1, and the
+latency is 282.8 ns at the grade's period. ``ID`` reads 0x5347_0101, since it
+names the function's release and not the grade. ``hclk``, the shift mode,
+every port budget, the uncertainties, OCV, the corners, the SLVT share, the
+routing layers and the IR limit are unchanged, and the crossing bounds keep
+their one ``clk`` period at the new period. ``rst_n`` must be asserted for at
+least ten ``clk`` cycles (6.73 ns), where releases 1.0 and 1.1 need eight,
+because the reload after it would otherwise sample the applied set before the
+last apply has settled (:doc:`crossings`, section "Fast grade").
+
+The grade is a new layout from synthesis. ``make fast`` applies
+``eco/id_register.patch`` to a copy of the sources in ``build/fast/src``,
+synthesizes the copy from scratch against
+``constraints/sgm_engine_fast.sdc``, which sets the grade's period and reads
+the constraints of releases 1.0 and 1.1, and lays it out in ``build/fast``
+with the flow scripts of release 1.0. The outline, the bays, the macro columns
+and ``flow/pins.csv`` are release 1.0's. Synthesis at 673.4 ps gave 46,069
+cells and 32,821.8 um\ :sup:`2` against 44,420 and 32,643.5 um\ :sup:`2` at
+841.7 ps, and the floorplan stands at 53.61% of the core, inside the floorplan
+check's 54.5%, so neither the bays nor the check's tolerance changed. Global
+routing ends without overflow.
+
+The grade has no RTL patch of its own. The budget below moved each group's
+worst path of the release 1.0 sign-off by the 168.3 ps that the period loses,
+and expected the sum unit and stage A of the horizontal loop to miss. The
+first layout of the grade, with the flow of release 1.0 unchanged (run 018),
+met setup at the sign-off with the horizontal loop at +117.4 ps, because
+synthesis and repair at the grade's period chose faster structures and cells
+for those paths. A report that only an RTL change could close was never seen,
+so stage A keeps its compare and the loop keeps its three stages and its
+one-cycle running minimum as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, worst path at SS
+     - release 1.0 sign-off at 841.7 ps
+     - same path moved to 673.4 ps
+     - grade sign-off (run 020)
+   * - all paths
+     - +108.0 ps
+     - −60.3 ps
+     - +34.0 ps (a ``px_`` input)
+   * - horizontal loop
+     - +109.7 ps
+     - −58.6 ps
+     - +78.0 ps
+   * - ``px_`` inputs
+     - +141.7 ps
+     - −26.6 ps
+     - +34.0 ps
+   * - into the SRAMs
+     - +217.0 ps
+     - +48.7 ps
+     - +129.7 ps
+   * - ``res_`` outputs
+     - +211.7 ps
+     - +43.4 ps
+     - +88.9 ps
+   * - SRAM read capture (estimate)
+     - +399.5 ps
+     - +231.2 ps
+     - +227.4 ps
+
+The grade's flow differs from that of release 1.0 in one setting. At 673.4 ps
+repair under the router's aim swapped cells to SLVT at every stage, 2,617
+scan flops among them, and the first layout ended at 38.0% of its cells in
+SLVT, over the limit of 32%, while the sign-off read its setup 35 ps better
+than the flow. From the clock tree on the grade's repair keeps each cell's
+threshold voltage and closes by sizing and buffering alone (runs 019 and
+020), which leaves 16.9% of 65,813 cells in SLVT. The setting is keyed to the
+grade, so releases 1.0 and 1.1 run the same commands as before and rebuild
+the same final DEFs.
+
+The worst path at SS is a ``px_`` input through the five hold buffers that
+its 0 ps minimum input delay asks at FF. Their delay at SS is 2.1 to 2.7 times
+that at FF, and the path still meets setup by 34.0 ps, so the padding was
+left as the hold repair placed it.

@@ -374,6 +374,42 @@ cycle after ``hresetn`` in ``reset_fabric`` lands in that cycle only because
 the compute reset of that case ends before the fabric reset, so a change of
 either reset's length would move it.
 
+Fast grade
+----------
+
+The fast grade runs the bench of release 1.1, patched into ``build/fast/src``,
+with its own design file, ``fast/design.json``. Each run gets
+``+period_ns=0.6734`` beside its cases, so ``clk`` toggles at the grade's
+period while ``hclk`` keeps 2.5 ns, and the reset and apply cases see the
+grade's ratio of the two clocks. The bench's ``rst_n`` pulses last ten cycles
+at power-up and twelve in ``reset_compute``, both within the grade's minimum
+of ten. The bench, its cases and the patch are those of release 1.1 and do not
+change for the grade. The simulation has no crossing delay, so the reload after
+a reset of eight to nine cycles, which the grade no longer allows, cannot be
+shown to fail here (:doc:`crossings`, section "Fast grade").
+
+The grade's faults are the entries of ``signoff/sgm_engine_fast.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 10 40
+
+   * - fault
+     - patch
+     - check
+     - how it is caught
+   * - the grade's constraints keep the ``clk`` period of releases 1.0 and 1.1
+     - ``fast_period_relaxed.patch``
+     - ``sdc``
+     - The period of 841.7 ps is easier than the 673.4 ps of the grade's
+       limits.
+   * - the running minimum of the horizontal loop one cycle late, in the RTL of
+       release 1.0
+     - ``horizontal_minimum_late.patch``
+     - ``bench``
+     - The entry's build, ``make fast-source``, makes the grade's copy again
+       from the faulty sources, and the grade's bench fails on its results.
+
 Running the bench
 -----------------
 
