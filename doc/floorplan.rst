@@ -455,3 +455,19 @@ synchronizer's first stage, a buffered ``scan_en``, and no signal above M7.
 ``flow/test_check_floorplan.py`` moves ``px_valid`` to the east edge and flips
 ``u_up.u_sram0.u_macro`` in a copy of the placed DEF, and passes only if the
 check fails that copy for both.
+
+Fast grade
+----------
+
+The fast grade keeps this floorplan whole: the outline, the bays, the macro
+columns and orientations, the pin table and the supply grid. Its synthesized
+netlist at 673.4 ps fills 53.61% of the core at the floorplan, against
+53.33% for release 1.0, so the standard cells grew by 2.4% and stay inside the
+floorplan check's band. Placement reached 56.15% and the routed layout 58.48%
+(run 019). Global routing ends without overflow, with M2 to M7 at 12.3%,
+18.5%, 20.5%, 7.9%, 13.6% and 9.1% of their tracks, and the fullest gcells
+lie near (226, 84) um in the logic channel between the SRAM rows, at 115% of
+what detailed routing can fill, with 0.3% of the die over 100%. Detailed routing left
+no marker. Neither the congestion map nor the paths gave a reason to move a
+macro or a bay. The worst paths are a ``px_`` input through its hold buffers
+and the horizontal loop's adders, both inside their bays.

@@ -17,6 +17,10 @@ the run that the README names. ``eco_region.png`` shows the north edge beside
 the AHB slave after the release 1.1 ECO, with the ECO's cells in green and its
 repair buffers in yellow, drawn by ``eco/image.tcl`` (``make eco-picture``).
 From run 015 on, the rows of ECO runs give the ECO database's figures.
+``fast_layout.png`` is the final stage's picture of the fast grade, copied by
+``make fast-picture``, and from run 018 on the rows of the grade's runs give
+its figures, with the horizontal loop's sign-off figure in each record beside
+the flow's.
 
 The router's aim and the sign-off
 ---------------------------------
@@ -26,8 +30,9 @@ flow's setup figures are not the sign-off's. The aim adds 4% to every late
 data delay, on top of the constraints' 5% derate, and lets the wires that
 switch beside a net delay its late edges and hasten its early ones, as the
 router estimates that coupling. The sign-off times the constraints alone on
-its own extraction. On this block the aim reads setup 79 to 92 ps worse than
-the sign-off. Its figures steer repair with a
+its own extraction. On release 1.0 the aim reads setup 79 to 92 ps worse
+than the sign-off, and on the fast grade 31 to 35 ps worse, with the
+horizontal loop 71 to 74 ps worse. Its figures steer repair with a
 margin, and only the sign-off's figures are compared with the specification.
 
 .. list-table::
@@ -48,6 +53,18 @@ margin, and only the sign-off's figures are compared with the specification.
    * - 013, horizontal loop at SS
      - +30.8
      - +109.7
+   * - 018 (fast grade), worst setup at SS
+     - +23.0
+     - +58.1
+   * - 018 (fast grade), horizontal loop at SS
+     - +43.1
+     - +117.4
+   * - 019 and 020 (fast grade), worst setup at SS
+     - +2.9
+     - +34.0
+   * - 019 and 020 (fast grade), horizontal loop at SS
+     - +7.3
+     - +78.0
 
 The sign-off's figure for the horizontal loop comes from ``make paths``, which
 times the final DEF in the sign-off's timer with the sign-off's own

@@ -18,3 +18,4 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 017,eco_release_signoff,eb09de4,the ECO's sign-off with --release on the build of run 015,+16.4,0.0,+4.0,0,0,9876.9,60450,57.27,+30.8
 018,fast_first_layout,c43736a,fast grade at 673.4 ps with the base flow to GDS; sign-off timing checks only,+23.0,0.0,+1.9,0,0,10533.9,63209,58.33,+43.1
 019,fast_vt_held,d7e260e,fast grade with threshold voltages held in repair from the tree on; sign-off timing checks only,+2.9,0.0,+2.3,0,0,10629.1,65813,58.48,+7.3
+020,fast_signoff,d7e260e,fast grade: make fast-views and the grade's whole sign-off with --record on the build of run 019,+2.9,0.0,+2.3,0,0,10629.1,65813,58.48,+7.3
