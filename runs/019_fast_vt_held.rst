@@ -34,7 +34,10 @@ needs, and the layout missed by 46 ps under the aim. Holding them from the
 clock tree on keeps placement's choice and closes. Commit d7e260e puts that
 into the flow as ``hold_threshold_voltages`` in the tree, route and ECO
 stages, for the fast grade only. ``make fast-gds FLOW_THREADS=8`` on that
-commit rebuilt the second trial's final DEF byte for byte.
+commit rebuilt the second trial's final DEF byte for byte. Detailed routing
+left setup at −0.9 ps under the aim, and the flow's ECO stage on the routed
+database repaired it to +2.9 ps, rerouting 51 nets, with hold at FF +2.3 ps
+before and after.
 
 .. code-block:: text
 
