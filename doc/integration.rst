@@ -283,7 +283,10 @@ Liberty power, the specified SRAM power scaled with the access rate. Both
 drops peak at a leaf clock buffer near the middle of the die. The drops add,
 so the chip's grid from the bumps to these straps may drop no more than the
 shares above. The SRAM views are typical only, so power and drop are
-estimates.
+estimates. A trial with the grade's M5 straps at half their pitch dropped
+1.76% on ``VDD`` and would leave the chip 1.24% (run 021), but the grade as
+released keeps the grid of release 1.1, so a chip that takes it must hold its
+own grid's drop to the shares above.
 
 The chip balances its ``clk`` and ``hclk`` trees to the mean register
 arrivals of the grade, which differ from those of release 1.1. The registers
