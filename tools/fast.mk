@@ -9,8 +9,8 @@ FAST_VIEWS := views-fast
 .PHONY: fast fast-source fast-synth fast-place fast-route fast-gds fast-handoff fast-views fast-picture \
         fast-equivalence fast-netlist-checks fast-targets fast-paths fast-flow-check ci-fast
 
-# the fast grade: release 1.1's sources with the grade's patch, synthesized from scratch at 673.4 ps and laid out
-# by the base's flow in a folder of its own, through fill and GDS
+# the fast grade: release 1.1's sources, with the grade's own patch where one exists, synthesized from scratch at
+# 673.4 ps and laid out by the base's flow in a folder of its own, through fill and GDS
 fast: fast-gds
 
 # sources of the grade
