@@ -204,15 +204,15 @@ and the minimum length of ``rst_n``.
      - not synchronized
 
 The first stage of a synchronizer has one period of its receiving clock, less
-the setup of the second stage, to resolve. Every flop, the synchronizers'
-included, is an ``SDFHx1`` after the floorplan. The kit's SS Liberty for RVT
-sequential cells (``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib``, 0.63 V, 100 C)
-gives ``SDFHx1_ASAP7_75t_R`` a setup on ``D`` of 33.2 ps for rising data and
-20.0 ps for falling data, at 40 ps transition on ``D`` and ``CLK``. The
-resolution time on ``clk`` is therefore 673.4 − 33.2 = 640.2 ps, against
-808.5 ps at 841.7 ps, and on ``hclk`` it stays 2466.8 ps. The largest setup in
-the table, 86.0 ps at 320 ps on ``D`` and 5 ps on ``CLK``, would still leave
-587.4 ps. The LVT and SLVT forms of the cell have less setup than the RVT form.
+the setup of the second stage, to resolve. The synchronizer flops are ``SDFH``
+scan flops of drive x1 to x4, in whichever threshold voltage repair left them.
+In the kit's SS Liberty (0.63 V, 100 C), at 40 ps
+transition on ``D`` and ``CLK``, none of these cells asks more setup than
+33.2 ps, the figure of ``SDFHx1_ASAP7_75t_R`` and ``SDFHx3_ASAP7_75t_R`` for
+rising data. The resolution time on ``clk`` is therefore at least
+673.4 − 33.2 = 640.2 ps, against 808.5 ps at 841.7 ps, and on ``hclk`` it
+stays 2466.8 ps. The largest setup in any of their tables, 93.4 ps for
+``SDFHx4_ASAP7_75t_R`` at a corner of its table, would still leave 580.0 ps.
 
 The reload after ``rst_n`` is worked again below under the same worst case as
 in `Reload after rst_n`_, with every crossing path at its bound and the first

@@ -282,8 +282,10 @@ limits and the release 1.0 records, and its budgets were worked again at
      - serious
      - The grade requires ``rst_n`` low for at least ten ``clk`` cycles
        (6.73 ns), which gives 9.43 ns and 0.58 ns of margin.
-     - :doc:`crossings`, section "Fast grade", and :doc:`integration`, section
-       "Fast grade", and the grade's ``crossings`` check in run 020
+     - the timing argument of :doc:`crossings`, section "Fast grade", and the
+       reset length in :doc:`integration`, section "Fast grade"; the bench runs
+       at the grade's period with resets of ten and twelve cycles (run 020),
+       but has no crossing delay and cannot show the torn set
    * - F2
      - The grade draws more power than release 1.1, so a chip built to the
        1.1 integration notes, which leave 1.10% of IR drop to the chip,

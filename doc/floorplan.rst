@@ -459,15 +459,22 @@ check fails that copy for both.
 Fast grade
 ----------
 
-The fast grade keeps this floorplan whole: the outline, the bays, the macro
-columns and orientations, the pin table and the supply grid. Its synthesized
-netlist at 673.4 ps fills 53.61% of the core at the floorplan, against
-53.33% for release 1.0, so the standard cells grew by 2.4% and stay inside the
-floorplan check's band. Placement reached 56.15% and the routed layout 58.48%
-(run 019). Global routing ends without overflow, with M2 to M7 at 12.3%,
-18.5%, 20.5%, 7.9%, 13.6% and 9.1% of their tracks, and the fullest gcells
-lie near (226, 84) um in the logic channel between the SRAM rows, at 115% of
-what detailed routing can fill, with 0.3% of the die over 100%. Detailed routing left
-no marker. Neither the congestion map nor the paths gave a reason to move a
-macro or a bay. The worst paths are a ``px_`` input through its hold buffers
-and the horizontal loop's adders, both inside their bays.
+The fast grade keeps this floorplan's outline, pin table, supply grid, macro
+orientations and the rules that size the bays. Its synthesized netlist at
+673.4 ps fills 53.61% of the core at the floorplan, against 53.33% for release
+1.0, because the standard cells grew by 2.4%, and that stays inside the
+floorplan check's band. The bays follow the units' measured areas as before,
+so they moved by less than 1 um: the centre bay is 63.18 um wide against
+63.88 um, the upper-left and upper-right bays 15.71 and 15.82 um against
+15.39 um, and the fourth macro column stands at x = 218.97 um against
+219.46 um. Placement reached 56.15% and the routed layout 58.48% (run 019).
+
+Global routing uses M2 to M7 at 12.3%, 18.5%, 20.5%, 7.9%, 13.6% and 9.1% of
+their tracks. After the repair at global route, four gcell edges exceed the
+reduced capacity by 5 tracks in all, each with free tracks left, and the
+fullest gcells lie near (226, 84) um over the fourth macro column, at 115% of
+what detailed routing can fill, with 0.3% of the die over 100%. Detailed
+routing left no marker. Neither the congestion map nor the paths gave a reason
+to move a macro or to size a bay by another rule. The worst paths are a
+``px_`` input through its hold buffers and the horizontal loop's adders, both
+inside their bays.

@@ -240,13 +240,15 @@ Fast grade
 
 The fast grade is release 1.1 laid out again for ``clk`` at 1.485 GHz
 (:doc:`specification`, "Fast grade"). The outline, pins, pin order, allowed
-orientations, halo, obstructions, supply straps, scan chains and port
+orientations, halo, obstructions, supply straps, scan ports and port
 budgets are those of release 1.1, and so are the function and the register
 map. ``make fast-handoff`` writes the grade's views into
 ``build/fast/handoff`` and ``make fast-views`` copies the small ones into
 ``views-fast/``, held there by the grade's own ``rebuilt`` check. The
-abstract, the pin table and the chain table read as those of release 1.1,
-while the Liberty views and the SDC carry the grade's period and delays.
+abstract and the pin table read as those of release 1.1. The chain table
+differs from release 1.1's in chains 6 and 7 (879 and 878 flops, against 880
+and 877), since the chains are stitched on the grade's own placement, and the
+Liberty views and the SDC carry the grade's period and delays.
 
 The grade delivers its rate only in a chip that moves with it. The figures
 below are the sign-off's, from run 020.
@@ -257,8 +259,8 @@ below are the sign-off's, from run 020.
    * - item
      - requirement of the grade
    * - ``clk``
-     - 1.485 GHz (673.4 ps), ten times the 148.5 MHz pixel clock; at
-       1.188 GHz the grade is release 1.1 in function but gives 198 Mpixel/s
+     - 1.485 GHz (673.4 ps), ten times the 148.5 MHz pixel clock. At
+       1.188 GHz the grade is release 1.1 in function and gives 198 Mpixel/s
    * - warp block
      - meets 673.4 ps with its side of the 380 ps ``px_`` budget, and
        presents a pixel every six ``clk`` cycles (4.04 ns) within a row

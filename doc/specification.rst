@@ -495,12 +495,13 @@ The grade is a new layout from synthesis. ``make fast`` applies
 synthesizes the copy from scratch against
 ``constraints/sgm_engine_fast.sdc``, which sets the grade's period and reads
 the constraints of releases 1.0 and 1.1, and lays it out in ``build/fast``
-with the flow scripts of release 1.0. The outline, the bays, the macro columns
-and ``flow/pins.csv`` are release 1.0's. Synthesis at 673.4 ps gave 46,069
-cells and 32,821.8 um\ :sup:`2` against 44,420 and 32,643.5 um\ :sup:`2` at
-841.7 ps, and the floorplan stands at 53.61% of the core, inside the floorplan
-check's 54.5%, so neither the bays nor the check's tolerance changed. Global
-routing ends without overflow.
+with the flow scripts of release 1.0. The outline, the macro orientations and
+``flow/pins.csv`` are release 1.0's, and the floorplan script sizes the bays
+from the units' measured areas by the same rule (:doc:`floorplan`, section
+"Fast grade"). Synthesis at 673.4 ps gave 46,069 cells and
+32,821.8 um\ :sup:`2` against 44,420 and 32,643.5 um\ :sup:`2` at 841.7 ps.
+The floorplan stands at 53.61% of the core, inside the floorplan check's
+54.5%, so the check keeps its tolerance.
 
 The grade has no RTL patch of its own. The budget below moved each group's
 worst path of the release 1.0 sign-off by the 168.3 ps that the period loses,

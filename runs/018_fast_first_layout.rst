@@ -5,15 +5,16 @@ Commit c43736a. ``make fast-place`` and then ``make fast-gds FLOW_THREADS=8``
 applied ``eco/id_register.patch`` to a copy of the sources in
 ``build/fast/src``, synthesized the copy at 673.4 ps from
 ``constraints/sgm_engine_fast.sdc``, and laid it out with the flow of release
-1.0 unchanged, in the same outline, bays and pin table. No grade patch was
+1.0 unchanged, in the same outline and pin table, with the bays sized by the
+same rule. No grade patch was
 applied. The layout went through the sign-off's timing checks alone
 (``--only parasitics,slack,clocks,electrical``), and ``flow/path_groups.tcl``
 timed the groups on the sign-off's extraction.
 
 Synthesis gave 46,069 cells and 32,821.8 um2 (release 1.0: 44,420 and
-32,643.5), 11.5% of them SLVT. The floorplan stood at 53.61% of the core,
-under the floorplan check's 54.5%, so the standard cells grew by 2.4% and the
-bays and macro columns of release 1.0 were kept.
+32,643.5), 11.5% of them SLVT. The standard cells grew by 2.4%, and the
+floorplan stood at 53.61% of the core, under the floorplan check's 54.5%. The
+bays, sized from the units' areas, moved by less than 1 um.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,7 @@ bays and macro columns of release 1.0 were kept.
 
 On the sign-off's extraction the horizontal loop has +117.4 ps at SS (flow:
 +43.1 ps under the aim), the sum unit's paths are not the worst, and the worst
-path is a ``px_prior`` input through five hold buffers at +58.1 ps. The plan's
+path is the ``px_valid`` input through three hold buffers at +58.1 ps. The plan's
 budget at 673.4 ps, which moved the release 1.0 paths by 168.3 ps, expected
 −60 and −59 ps for the sum unit and the loop. Synthesis at the grade's period
 and repair closed both without an RTL change, so no grade patch was written.

@@ -70,9 +70,9 @@ before and after.
    * - hold, sign-off
      - +6.8 ps
      - +9.5 ps
-   * - global route overflow, router markers
-     - 0, 0
-     - 0, 0
+   * - global route overflow after repair, router markers
+     - not kept, 0
+     - 5 tracks on 4 gcell edges, 0
 
 The worst path at SS is still a ``px_prior`` input, through five hold
 buffers (``BUFx3`` and ``BUFx4``, 26 to 41 ps each at SS), at +34.0 ps. The

@@ -66,9 +66,9 @@ IR drop
 -------
 
 The drop passes at 3% with the SRAM power scaled to 7.5 and 1.25 mW, but at
-2.83% on ``VDD`` it leaves the chip 0.17%, where the plan expected about
-2.4%. Binned over 30 um, the drop forms a bowl of 12 to 16 mV over the logic
-channel between the SRAM rows, with a local peak of 19.8 mV within 4 um of
-the clock leaf buffer ``clkbuf_leaf_63_clk``, between two M5 straps 5.4 um
-apart. A trial with the M5 straps at 2.7 um for the grade is recorded in run
+2.83% on ``VDD`` it leaves the chip 0.17%. Binned over 30 um, the drop forms
+a bowl of 12 to 16 mV over the bays and columns away from the die's edges,
+with a local peak of 19.8 mV within 4 um of the clock leaf buffer
+``clkbuf_leaf_63_clk`` at the east edge of the centre bay, between two M5
+straps 5.4 um apart. A trial with the M5 straps at 2.7 um for the grade is recorded in run
 021.

@@ -16,7 +16,7 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 015,eco_signoff,ebd2774,ECO on the routed 1.0 database to GDS and the ECO's sign-off with --record,+16.4,0.0,+4.0,0,0,9876.9,60450,57.27,+30.8
 016,clean_signoff_both_releases,df11e79,make signoff from a clean checkout: release 1.0 then the ECO of release 1.1,+16.4,0.0,+4.0,0,0,9876.9,60450,57.27,+30.8
 017,eco_release_signoff,eb09de4,the ECO's sign-off with --release on the build of run 015,+16.4,0.0,+4.0,0,0,9876.9,60450,57.27,+30.8
-018,fast_first_layout,c43736a,fast grade at 673.4 ps with the base flow to GDS; sign-off timing checks only,+23.0,0.0,+1.9,0,0,10533.9,63209,58.33,+43.1
-019,fast_vt_held,d7e260e,fast grade with threshold voltages held in repair from the tree on; sign-off timing checks only,+2.9,0.0,+2.3,0,0,10629.1,65813,58.48,+7.3
-020,fast_signoff,d7e260e,fast grade: make fast-views and the grade's whole sign-off with --record on the build of run 019,+2.9,0.0,+2.3,0,0,10629.1,65813,58.48,+7.3
+018,fast_first_layout,c43736a,fast grade at 673.4 ps with the base flow to GDS; sign-off timing checks only,+23.0,0.0,+1.9,,0,10533.9,63209,58.33,+43.1
+019,fast_vt_held,d7e260e,fast grade with threshold voltages held in repair from the tree on; sign-off timing checks only,+2.9,0.0,+2.3,5,0,10629.1,65813,58.48,+7.3
+020,fast_signoff,d7e260e,fast grade: make fast-views and the grade's whole sign-off with --record on the build of run 019,+2.9,0.0,+2.3,5,0,10629.1,65813,58.48,+7.3
 021,fast_m5_half_pitch,df1aede-dirty,fast grade with M5 straps at 2.7 um (trial in a scratch copy); sign-off ir and slack only,-19.3,-999.4,+3.7,3,0,10651.3,66304,58.52,-5.1
