@@ -2,13 +2,14 @@
 =====================================================
 
 Run 020 left the chip 0.17% of IR drop on ``VDD``. Its drop formed a bowl of
-12 to 16 mV over the logic channel and peaked at 19.8 mV within 4 um of a
+12 to 16 mV away from the die's edges and peaked at 19.8 mV within 4 um of a
 clock leaf buffer, between two M5 straps. The M5 straps are the lowest of the
 grid and feed the M2 rails every 5.4 um, so the rails' own drop between them
 grows with the square of that pitch. A scratch copy of commit df1aede gave
 the grade's M5 straps a pitch of 2.7 um, the other layers unchanged, and laid
 the grade out again from run 019's floorplan database with eight threads.
-The sign-off ran ``--only ir,slack`` on it.
+The sign-off ran ``--only ir,slack`` on it, and ``flow/path_groups.tcl``
+timed the groups at SS on its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -42,15 +43,15 @@ The sign-off ran ``--only ir,slack`` on it.
      - 3 tracks, 0
 
 The peak moved from the clock leaf buffer to a repair buffer near
-(254.7, 86.7) um, and the bowl over the channel fell to 9 to 12 mV. The denser
-straps took M5 tracks from the signals and cost the layout 11.6 ps of setup at
-sign-off, which it still meets. The flow under the router's aim misses by
-19.3 ps, so the ECO stage was left with a setup miss it did not close, and
-the target script would read the loop from the sign-off's extraction, which
-was not run here.
+(254.7, 86.7) um, and the bowl fell to 9 to 12 mV. The denser straps took M5
+tracks from the signals and cost the layout 11.7 ps of setup at sign-off,
+which it still meets. The flow under the router's aim misses by 19.3 ps, so
+the ECO stage was left with a setup miss that it did not close. On the
+sign-off's extraction the horizontal loop has +70.6 ps at SS (flow: −5.1 ps
+under the aim).
 
 The trial was not taken into the grade. The release run of the grade (run
-022) had already started from commit df1aede with the grid of run 020, and a
-second clean run with the release bars would not have ended within the
-session. The denser M5 grid for the grade, with the flow's setup margin
-restored, is the next change.
+022) had already started from commit df1aede with the grid of run 020, and
+taking the trial in would have needed a new recorded sign-off and a second
+clean run with ``--release``, about four hours more. The denser M5 grid for
+the grade, with the flow's setup margin restored, is the next change.
