@@ -4,6 +4,78 @@ Releases
 Each release is named by its commit, since the repository keeps no tags.
 The latest release comes first.
 
+Fast grade of release 1.1
+-------------------------
+
+The fast grade is release 1.1 laid out again from synthesis for ``clk`` at
+1.485 GHz (673.4 ps), which gives 247.5 Mpixel/s, in the outline and with the
+pins, function, register map and latency of release 1.1. The release commit
+is df1aede. Run 022, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of that commit, rebuilt and signed off release 1.0, the ECO of
+release 1.1 and the grade, each with ``--release``, and the project's checks
+passed on all three. The final DEFs of releases 1.0 and 1.1 equal those of
+commit df11e79 (run 022 gives the checksums), and the grade's final DEF
+equals that of the working build of runs 019 and 020.
+
+Contents
+~~~~~~~~
+
+The grade holds everything of release 1.1, unchanged, and adds
+``constraints/sgm_engine_fast.sdc`` (the grade's period, reading the
+constraints of releases 1.0 and 1.1), ``fast/design.json`` and
+``signoff/sgm_engine_fast.toml`` (its design file and sign-off configuration,
+with the locked ``signoff/sgm_engine_fast.limits.toml``), one fault of its own
+in ``tests/faults/`` and the views in ``views-fast/``. The flow scripts gained
+one setting for the grade, which holds each cell's threshold voltage in repair
+from the clock tree on. The grade has no RTL patch of its own, so its RTL,
+model, bench and cases are release 1.1's, in the patched copy that ``make
+fast-source`` writes to ``build/fast/src``.
+
+Views
+~~~~~
+
+``make fast-handoff`` writes the grade's views into ``build/fast/handoff`` and
+``make fast-views`` copies the small ones into ``views-fast/``, held by the
+grade's own ``rebuilt`` check. The abstract and pin table read as release
+1.1's, the chain table differs in the lengths of chains 6 and 7, and the
+Liberty views and SDC carry the grade's period and delays. :doc:`integration`
+gives what the chip must change to take the grade.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - fast grade (runs 020 and 022)
+   * - setup slack at SS, hold slack at FF
+     - at least 0 at 673.4 ps
+     - +34.0 ps, +9.5 ps
+   * - horizontal loop at SS, sign-off's extraction
+     - at least 0
+     - +78.0 ps (+7.3 ps in the flow)
+   * - throughput, latency
+     - at least 247 Mpixel/s, 420 cycles
+     - 247.5 Mpixel/s, 420 cycles (282.8 ns)
+   * - SLVT share, port registers
+     - at most 32%, within 30 ps
+     - 16.9%, 10.5 ps
+   * - cells routed
+     - about 52,000 as placed
+     - 65,813
+   * - static IR drop, power on the workload
+     - at most 3%, reported
+     - 2.83%, 161.9 mW (estimates)
+   * - faults of the grade
+     - each caught
+     - 2 of 2
+
+Open points of the grade: the chip's grid may drop only 0.17% on ``VDD``
+beside the macro's 2.83%, and the ten-cycle minimum of ``rst_n`` rests on the
+timing argument of :doc:`crossings`, which the bench cannot show.
+
 Release 1.1
 -----------
 

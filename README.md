@@ -9,7 +9,9 @@ returns a disparity and a change for each pixel on the east edge, 420 cycles
 later. It is one flat ASAP7 macro with nine 256x256 SRAMs and one 256x64,
 configured over AHB-Lite on a 400 MHz fabric clock. Release 1.1 adds the
 read-only `ID` register at 0x01C by a functional ECO on the routed release 1.0
-layout.
+layout. The fast grade is release 1.1 laid out again from synthesis for a
+1.485 GHz clock (247.5 Mpixel/s) in the same outline, with the same pins,
+function, register map and latency.
 
 ![layout](runs/layout.png)
 
@@ -23,6 +25,40 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 [doc/release.rst](doc/release.rst).
 
 ## Targets and results
+
+### Fast grade
+
+The figures are those of the fast grade from run 020
+(`runs/020_fast_signoff.rst`): the whole sign-off of the grade,
+`signoff run signoff/sgm_engine_fast.toml --record`, on the working build of
+commit d7e260e, which ended in SIGNOFF PASS with 30 checks, and the project's
+checks on the same build. Run 022, the release run of commit df1aede from a
+clean checkout, rebuilt the same final DEF and gave the same sign-off
+figures. The limits are `signoff/sgm_engine_fast.limits.toml`,
+those of release 1.1 with `clk` at 673.4 ps, at least 247 Mpixel/s and the SRAM
+power for IR scaled to 7.5 and 1.25 mW.
+
+| target | specification | measured | source |
+| --- | --- | --- | --- |
+| compute clock | 673.4 ps (1.485 GHz) at SS with OCV | setup slack +34.0 ps at SS (a `px_` input) | run 020, sign-off |
+| hold | at SS and FF | +9.5 ps at FF | run 020, sign-off |
+| horizontal loop | slack at SS on the sign-off's extraction, held by the target script | +78.0 ps (+7.3 ps in the flow, under the router's aim) | run 020, `make fast-targets` |
+| other groups at SS | reported | `res_` +88.9 ps, into the SRAMs +129.7 ps, SRAM read +227.4 ps (estimate), AHB +832.3 / +732.4 ps | run 020, `make fast-paths` |
+| throughput | at least 247 Mpixel/s | 247.5 Mpixel/s (6 cycles a pixel) | run 020, sign-off |
+| latency | 420 cycles | 420 cycles (282.8 ns), spread 0, longest gap 6 cycles | run 020, sign-off bench at 673.4 ps |
+| SLVT | at most 32% of cells | 16.9% | run 020, `make fast-targets` |
+| port registers | within 30 ps of the mean arrival | 10.5 ps (sign-off), 8.0 ps (flow) | run 020 |
+| outline, pins | release 1.0's | 357.48 x 180.90 um with the pin table of `flow/pins.csv`, 53.61% at floorplan (check at 54.5%), 58.5% routed | run 020, sign-off goals and `make fast-flow-check` |
+| cells | about 52,000 as placed | 52,898 placed before the tree, 65,813 routed (taps aside) | run 019 |
+| static IR drop | at most 3% per rail, SRAMs at 7.5 and 1.25 mW | 2.83% on `VDD` and 2.08% on `VSS` (estimates), which leaves the chip 0.17% | run 020, sign-off |
+| power | on the sustained workload | 161.9 mW at TT (estimate) | run 020, sign-off |
+| routing, DRC, LVS | as release 1.0 | global route 5 tracks over the reduced capacity on 4 gcell edges (free tracks left), 0 router markers, DRC and LVS pass | runs 019 and 020 |
+| coverage, mutants, faults | as release 1.1, faults of the grade caught | pass, and faults 2 of 2 (the grade's period relaxed, caught by `sdc`, and a 1.0 RTL fault through the grade's copy, caught by `bench`) | run 020, sign-off |
+| equivalence | final netlist equal to the RTL | `equiv` passes against the grade's synthesis at 673.4 ps, and `rtl` against the patched RTL with 80 of 45,116 compare points on random cycles | run 020, sign-off |
+| hand-off views | equal to the ones built | 7 of 7 in `views-fast/` | run 020, sign-off `rebuilt` |
+| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 020, `make fast-netlist-checks` |
+
+### Release 1.1
 
 The figures are those of release 1.1, the ECO database, from run 016
 (`runs/016_clean_signoff.rst`): one `make signoff` from a clean checkout of
@@ -60,6 +96,20 @@ counts. The bench figures are the sign-off's own.
 | scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 016, `make eco-netlist-checks` |
 
 ## Status
+
+The **fast grade** of release 1.1 is **signed off** and released as commit
+df1aede. Run 022 (`runs/022_clean_release_signoff.rst`), one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit in 2 h 31 min,
+ended in SIGNOFF PASS with nothing open for release 1.0 (31 checks), for the
+ECO of release 1.1 (32) and for the grade (31, record 21 of 21 and the
+grade's two faults among them), and the project's checks passed on all
+three. Releases 1.0 and 1.1 rebuilt to the same final DEFs as commit df11e79,
+checksums in the run record. The grade is release 1.1's RTL and function laid
+out again at 673.4 ps with no RTL patch of its own, since synthesis and repair
+closed the paths that the budget expected to miss (run 018). Its flow differs
+from release 1.0's in one setting, which keeps each cell's threshold voltage
+in repair from the clock tree on (run 019). The commits after df1aede add
+only records and documents.
 
 Release 1.0 is **signed off** at the frozen outline. Run 013, one `make
 signoff` from a clean checkout of commit 903c630 in 74 minutes, ended in
@@ -105,8 +155,18 @@ the worst-path report times the `scan_en` tree on a shift budget that the
 constraints do not state. For release 1.1: the patched bench compares only the
 byte lanes of a narrow read of `ID`, never asserts `hresetn` during a data
 phase at 0x01C, and reads `ID` in the first cycle after `hresetn` only
-because of the reset lengths of its cases; make follows file dates, so a
-checkout newer than a kept `build/` rebuilds every stage.
+because of the reset lengths of its cases.
+
+For the fast grade, the static IR drop of 2.83% on `VDD` meets the 3% limit
+but leaves the chip's grid only 0.17% (run 020). A trial with the grade's M5
+straps at half their pitch dropped 1.76% for 11.7 ps of setup (run 021) and
+is the next change. The ten-cycle minimum of `rst_n` rests on the timing
+argument of [doc/crossings.rst](doc/crossings.rst), since the bench has no
+crossing delay. make now redoes a stage when its inputs' content changes
+(`tools/stamps.mk`), but it does not stamp the content of
+`tools/pnr_hooks.tcl`, the kit's files or `flow/image.tcl`. A different
+`FLOW_THREADS` redoes the stages, and a dry run (`make -n`) writes stamps
+into the build folder.
 
 ## Using it
 
@@ -116,7 +176,8 @@ The test command, which CI runs on every landing, is
 
 It runs the model's tests, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants`, the ECO's `lock`, `design` and `bench` on the
-patched sources of release 1.1, the flow through placement with the
+patched sources of release 1.1, the fast grade's `lock` and `design`, the
+flow through placement with the
 floorplan check, the equivalence check of the synthesized netlist and the
 early sign-off of the placed layout. Every other check of the ECO, coverage
 and mutants of the patched sources among them, is left to `make signoff` for
@@ -134,7 +195,16 @@ eco-handoff`, the ECO's whole sign-off and the project's checks on the ECO
 database (`eco-netlist-checks`, `eco-targets`, `eco-paths`), and fails if
 either sign-off fails. `make eco` builds release 1.1 in `build/eco`, `make
 eco-handoff` its views in `build/eco/handoff` and `make eco-views` copies the
-small ones into `views-1.1/`. Build output goes to `build/`.
+small ones into `views-1.1/`. After the ECO, `make signoff` runs `make
+fast-gds fast-handoff`, the fast grade's whole sign-off and the project's
+checks on the grade (`fast-flow-check`, `fast-netlist-checks`,
+`fast-targets`, which times the worst paths on the grade's sign-off
+extraction), and fails if any of the three sign-offs fails. `make fast`
+builds the grade in `build/fast`, `make fast-handoff` its views and `make
+fast-views` copies the small ones into `views-fast/`. Build output goes to
+`build/`, and make redoes a step only when the content of its inputs or
+settings changes, so a kept `build/` serves a fresh checkout of the same
+sources.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that [tools/README.rst](tools/README.rst) lists with their versions
@@ -147,12 +217,14 @@ and the step that each runs. The ASAP7 platform is read from
 | `model/` | bit-exact reference model in Python |
 | `tests/` | case generator, model tests, generated bench cases |
 | `tb/` | testbench, SRAM models, netlist benches |
-| `constraints/` | the SDC of both modes |
+| `constraints/` | the SDC of both modes, and the fast grade's, which reads it |
 | `flow/` | layout scripts by stage, checks of the layout and targets |
 | `tools/` | synthesis script and make includes that call the tools |
-| `signoff/` | sign-off configurations of releases 1.0 and 1.1, and the locked limits |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1 and of the fast grade, and the locked limits |
 | `views/` | committed hand-off views of release 1.0: LEF, Liberty at SS and FF, SDC of both modes, pin order, scan chains |
 | `views-1.1/` | the same views of release 1.1 |
+| `views-fast/` | the same views of the fast grade |
+| `fast/` | the fast grade's design file |
 | `eco/` | release 1.1: the patch of RTL, model, bench and cases, the ECO script, its design file and picture script |
 | `runs/` | table and records of the layout runs, sign-off excerpts |
 | `doc/` | specification and reference documents |
