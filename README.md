@@ -109,7 +109,7 @@ out again at 673.4 ps with no RTL patch of its own, since synthesis and repair
 closed the paths that the budget expected to miss (run 018). Its flow differs
 from release 1.0's in one setting, which keeps each cell's threshold voltage
 in repair from the clock tree on (run 019). The commits after df1aede add
-only records and documents.
+only records, documents and a comment in `tools/fast.mk`.
 
 Release 1.0 is **signed off** at the frozen outline. Run 013, one `make
 signoff` from a clean checkout of commit 903c630 in 74 minutes, ended in
