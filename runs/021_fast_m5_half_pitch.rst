@@ -5,7 +5,7 @@ Run 020 left the chip 0.17% of IR drop on ``VDD``. Its drop formed a bowl of
 12 to 16 mV away from the die's edges and peaked at 19.8 mV within 4 um of a
 clock leaf buffer, between two M5 straps. The M5 straps are the lowest of the
 grid and feed the M2 rails every 5.4 um, so the rails' own drop between them
-grows with the square of that pitch. A scratch copy of commit df1aede gave
+grows with the square of that pitch. A scratch copy of commit a91f75c gave
 the grade's M5 straps a pitch of 2.7 um, the other layers unchanged, and laid
 the grade out again from run 019's floorplan database with eight threads.
 The sign-off ran ``--only ir,slack`` on it, and ``flow/path_groups.tcl``

@@ -19,5 +19,5 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 018,fast_first_layout,c43736a,fast grade at 673.4 ps with the base flow to GDS; sign-off timing checks only,+23.0,0.0,+1.9,,0,10533.9,63209,58.33,+43.1
 019,fast_vt_held,d7e260e,fast grade with threshold voltages held in repair from the tree on; sign-off timing checks only,+2.9,0.0,+2.3,5,0,10629.1,65813,58.48,+7.3
 020,fast_signoff,d7e260e,fast grade: make fast-views and the grade's whole sign-off with --record on the build of run 019,+2.9,0.0,+2.3,5,0,10629.1,65813,58.48,+7.3
-021,fast_m5_half_pitch,df1aede-dirty,fast grade with M5 straps at 2.7 um (trial in a scratch copy); sign-off ir and slack only,-19.3,-999.4,+3.7,3,0,10651.3,66304,58.52,-5.1
+021,fast_m5_half_pitch,a91f75c-dirty,fast grade with M5 straps at 2.7 um (trial in a scratch copy); sign-off ir and slack only,-19.3,-999.4,+3.7,3,0,10651.3,66304,58.52,-5.1
 022,clean_release_signoff,df1aede,make signoff with --release from a clean checkout: releases 1.0 and 1.1 and the fast grade (grade's figures),+2.9,0.0,+2.3,5,0,10629.1,65813,58.48,+7.3
