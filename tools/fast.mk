@@ -5,6 +5,7 @@ FAST_PATCH := fast/fast_grade.patch
 FAST_SDC := constraints/sgm_engine_fast.sdc
 FAST_CONFIG := signoff/sgm_engine_fast.toml
 FAST_VIEWS := views-fast
+FAST_STAMP_DIR := $(STAMP_ROOT)$(FAST_DIR)/stamps
 
 .PHONY: fast fast-source fast-synth fast-place fast-route fast-gds fast-handoff fast-views fast-picture \
         fast-equivalence fast-netlist-checks fast-targets fast-paths fast-flow-check ci-fast
@@ -16,9 +17,9 @@ fast: fast-gds
 # sources of the grade
 fast-source: $(FAST_SOURCE)/patched
 
-$(FAST_DIR)/stamps/src/patched.md5: $(ECO_PATCH) $(wildcard $(FAST_PATCH)) $(shell find $(ECO_COPIED) -type f)
+$(FAST_STAMP_DIR)/src/patched.md5: $(ECO_PATCH) $(wildcard $(FAST_PATCH)) $(shell find $(ECO_COPIED) -type f)
 
-$(FAST_SOURCE)/patched: $(FAST_DIR)/stamps/src/patched.md5
+$(FAST_SOURCE)/patched: $(FAST_STAMP_DIR)/src/patched.md5
 	rm -rf $(FAST_SOURCE)
 	mkdir -p $(FAST_SOURCE)
 	cp -r $(ECO_COPIED) $(FAST_SOURCE)/

@@ -11,22 +11,28 @@ RTL_FILES := $(shell cat rtl/files.f)
 SYNTH_INPUTS ?= rtl/files.f $(RTL_FILES)
 export FLOW_DIR FLOW_THREADS FLOW_HOOKS FLOW_SDC
 
-FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc $(FLOW_SDC)
+# every layout script reads the hook file through flow/common.tcl
+FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc $(FLOW_SDC) $(FLOW_HOOKS)
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/clock_report.tcl
 
 .PHONY: synth floorplan pins power scan place cts route eco final gds layout-signoff layout-picture flow-images flow-check flow-check-test paths paths-test equivalence
 
+# each stage with its picture and those of the stages before
+FLOW_STAGES := floorplan pins power scan place cts route eco final
+images_through = $(patsubst %,$(FLOW_DIR)/images/%.png,$(wordlist 1,$(1),$(FLOW_STAGES)))
+FLOW_IMAGES := $(call images_through,9)
+
 synth: $(FLOW_DIR)/synth/sgm_engine.v
-floorplan: $(FLOW_DIR)/floorplan.odb
-pins: $(FLOW_DIR)/pins.odb
-power: $(FLOW_DIR)/power.odb
-scan: $(FLOW_DIR)/scan.odb
-place: $(FLOW_DIR)/place.odb
-cts: $(FLOW_DIR)/cts.odb
-route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
-final: $(FLOW_DIR)/final.odb
-gds: $(FLOW_DIR)/final/sgm_engine.gds
+floorplan: $(FLOW_DIR)/floorplan.odb $(call images_through,1)
+pins: $(FLOW_DIR)/pins.odb $(call images_through,2)
+power: $(FLOW_DIR)/power.odb $(call images_through,3)
+scan: $(FLOW_DIR)/scan.odb $(call images_through,4)
+place: $(FLOW_DIR)/place.odb $(call images_through,5)
+cts: $(FLOW_DIR)/cts.odb $(call images_through,6)
+route: $(FLOW_DIR)/route.odb $(call images_through,7)
+eco: $(FLOW_DIR)/eco.odb $(call images_through,8)
+final: $(FLOW_DIR)/final.odb $(FLOW_IMAGES)
+gds: $(FLOW_DIR)/final/sgm_engine.gds $(FLOW_IMAGES)
 
 # settings kept in the stamps: those that laypnr reads, and the thread count of synthesis and the stages
 FLOW_STAMP_VALUES = FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_GRADE=$(FLOW_GRADE)
@@ -58,18 +64,28 @@ $(STAMP_DIR)/eco.odb.md5: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_CORNERS)
 $(STAMP_DIR)/final.odb.md5: $(FLOW_DIR)/eco.odb flow/final.tcl $(FLOW_CORNERS)
 $(STAMP_DIR)/%.odb.md5: private STAMP_VALUES = $(STAGE_STAMP_VALUES)
 # what a stage writes beside its database, for a dry run's view of the rules that read it
-$(STAMP_DIR)/%.odb.md5: private STAMP_OUTPUTS = $(patsubst $(STAMP_DIR)/%.odb.md5,$(FLOW_DIR)/%.odb $(FLOW_DIR)/%.def,$@)
+$(STAMP_DIR)/%.odb.md5: private STAMP_OUTPUTS = $(STAMP_TARGETS) $(STAMP_TARGETS:.odb=.def)
 $(STAMP_DIR)/final.odb.md5: private STAMP_OUTPUTS = $(addprefix $(FLOW_DIR)/final,.odb .def /sgm_engine.def /sgm_engine.v)
 
 $(FLOW_DIR)/%.odb: $(STAMP_DIR)/%.odb.md5
 	mkdir -p $(FLOW_DIR)/logs
 	laypnr -exit flow/$*.tcl > $(FLOW_DIR)/logs/$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/$*.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen FLOW_STAGE=$* openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/$*.image.log 2>&1
 	cat $(FLOW_DIR)/reports/$*.summary
 
 # each stage writes its DEF beside its database
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 $(FLOW_DIR)/final/sgm_engine.def $(FLOW_DIR)/final/sgm_engine.v: $(FLOW_DIR)/final.odb ;
+
+# pictures drawn from each stage's DEF, in a rule of their own so that a change of flow/image.tcl redoes no stage
+FLOW_IMAGE_STAMPS := $(patsubst $(FLOW_DIR)/%,$(STAMP_DIR)/%.md5,$(FLOW_IMAGES))
+flow_image = QT_QPA_PLATFORM=offscreen FLOW_DIR=$(1) FLOW_STAGE=$(2) openroad -no_init -exit flow/image.tcl \
+  > $(1)/logs/$(2).image.log 2>&1
+
+$(FLOW_IMAGE_STAMPS): $(STAMP_DIR)/images/%.png.md5: $(FLOW_DIR)/%.def flow/image.tcl
+
+$(FLOW_IMAGES): $(FLOW_DIR)/images/%.png: $(STAMP_DIR)/images/%.png.md5
+	mkdir -p $(FLOW_DIR)/logs
+	$(call flow_image,$(FLOW_DIR),$*)
 
 # layout merged with the kit's cell layouts in KLayout; the SRAMs have no layout in the kit and stay empty
 $(STAMP_DIR)/final/sgm_engine.gds.md5: $(FLOW_DIR)/final/sgm_engine.def flow/gds.py
@@ -83,14 +99,10 @@ layout-signoff: $(FLOW_DIR)/final/sgm_engine.gds
 	signoff run $(SIGNOFF_CONFIG) --only timing,layout -j $(FLOW_THREADS) --out build/signoff/layout
 
 # the picture in the README and runs/: the final stage's picture, drawn by flow/image.tcl at 0.2 um a pixel
-layout-picture: $(FLOW_DIR)/final.odb
+layout-picture: $(FLOW_DIR)/images/final.png
 	cp $(FLOW_DIR)/images/final.png runs/layout.png
 
-flow-images:
-	for stage in floorplan pins power scan place cts route eco final; do \
-	  QT_QPA_PLATFORM=offscreen FLOW_STAGE=$$stage openroad -no_init -exit flow/image.tcl \
-	    > $(FLOW_DIR)/logs/$$stage.image.log 2>&1 || exit 1; \
-	done
+flow-images: $(FLOW_IMAGES)
 
 # floorplan and scan targets on the placed design
 flow-check: $(FLOW_DIR)/place.odb

@@ -23,15 +23,16 @@ endif
 
 SIM_DIR := $(SIM_BUILD)/lanes$(LANES)
 SIM_BINARY := $(SIM_DIR)/verilator/V$(SIM_TOP)
+SIM_STAMP := $(STAMP_ROOT)$(SIM_DIR)/stamps/verilator/V$(SIM_TOP).md5
 SIM_PLUSARGS = +cases=$(SIM_CASES) +period_ns=$(SIM_PERIOD_NS)
 
 .PHONY: sim sim-build sim-run sim-four-state sim-four-state-all
 
 # same compiler and options as the sign-off bench check, so a pass here carries over
-$(SIM_DIR)/stamps/verilator/V$(SIM_TOP).md5: rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
-$(SIM_DIR)/stamps/verilator/V$(SIM_TOP).md5: private STAMP_VALUES = SIM_DEFINES=$(SIM_DEFINES) SIM_CELLS=$(SIM_CELLS)
+$(SIM_STAMP): rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+$(SIM_STAMP): private STAMP_VALUES = SIM_DEFINES=$(SIM_DEFINES) SIM_CELLS=$(SIM_CELLS)
 
-$(SIM_BINARY): $(SIM_DIR)/stamps/verilator/V$(SIM_TOP).md5
+$(SIM_BINARY): $(SIM_STAMP)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal --top-module $(SIM_TOP) -j $(SIM_JOBS) \
 	  -Mdir $(SIM_DIR)/verilator $(SIM_DEFINES) \
