@@ -29,6 +29,49 @@ proc layout_snapshot {block} {
     return [list $cells $nets]
 }
 
+# the clock tree stage pads the px_ inputs for hold before their wires are routed, and the routed wires then add
+# delay of their own; on the fast grade a pad buffer goes where the input misses setup at SS and its hold at FF keeps
+# the margin once the buffer's own delay is taken off, both as the flow times them under the sign-off aim
+proc trim_input_padding {ports margin} {
+    set removed {}
+    foreach port $ports {
+        while {1} {
+            set setup_path [lindex [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1] 0]
+            if {$setup_path eq "" || [get_property $setup_path slack] >= 0.0} {
+                break
+            }
+            set hold_path [lindex [find_timing_paths -from $port -path_delay min -scenes fast -group_path_count 1] 0]
+            set hold [get_property $hold_path slack]
+
+            # the pad buffer of least delay at FF
+            set trace [lmap point [get_property $hold_path points] {
+                list [get_property $point pin] [get_property $point arrival]
+            }]
+            set pad ""
+            set pad_delay 0.0
+            foreach from [lrange $trace 0 end-1] to [lrange $trace 1 end] {
+                set cell [get_cells -quiet -of_objects [lindex $to 0]]
+                if {$cell eq "" || ![string match hold* [get_full_name $cell]]
+                    || ![string match BUF* [get_property [get_property $cell liberty_cell] name]]
+                    || [get_property [lindex $to 0] direction] ne "output"} {
+                    continue
+                }
+                set delay [expr {[lindex $to 1] - [lindex $from 1]}]
+                if {$pad eq "" || $delay < $pad_delay} {
+                    set pad [get_full_name $cell]
+                    set pad_delay $delay
+                }
+            }
+            if {$pad eq "" || $hold - $pad_delay < $margin} {
+                break
+            }
+            remove_buffers $pad
+            lappend removed $pad
+        }
+    }
+    return $removed
+}
+
 set setup_before [worst_slack -max]
 set hold_before [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
 lassign [electrical_violations] slew_before capacitance_before fanout_before
@@ -41,6 +84,9 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0 || $capacitanc
     # which resizes cells for nothing when hold is met
     global_route -start_incremental
     hold_threshold_voltages
+    if {$grade eq "fast"} {
+        set trimmed [trim_input_padding [get_ports px_*] 10.0]
+    }
     if {$slew_before > 0 || $capacitance_before > 0} {
         with_test_controls_free { repair_design }
     }
@@ -102,4 +148,7 @@ puts $summary "eco_hold_before_ps [format %.1f $hold_before]"
 puts $summary "eco_slew_violations_before $slew_before"
 puts $summary "eco_capacitance_violations_before $capacitance_before"
 puts $summary "eco_rerouted_nets [llength $changed_nets]"
+if {[info exists trimmed]} {
+    puts $summary "eco_input_pads_removed [llength $trimmed]"
+}
 close $summary

@@ -13,8 +13,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+if {$grade eq "fast"} {
+    # the fast grade's current enters at the crossings of the M7 and M8 straps, which stay where release 1.1 has
+    # them; M6 runs under every M8 strap of its own net and three times between, so that each crossing feeds an M6
+    # strap directly, and M5 at half the base's pitch halves each rail's run between feeds (doc/floorplan.rst)
+    set m8_first_vss 2.0
+    set m8_vdd_above_vss 3.2
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {1.35 - 0.12}] -pitch 2.7 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -nets VSS -width 0.576 -pitch [expr {21.6 / 4}] -offset $m8_first_vss
+    add_pdn_stripe -grid core -layer M6 -nets VDD -width 0.576 -pitch [expr {21.6 / 4}] \
+        -offset [expr {$m8_first_vss + $m8_vdd_above_vss}]
+} else {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0

@@ -103,6 +103,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after a first placement"
 
+# the block's static drop on the worse rail and the chip grid's drop at the block's power, which a grid built to
+# release 1.1's integration notes (1.10% at 126.8 mW) draws in proportion to the current; the locked 3% holds the sum
+[[goal]]
+figure = "ir_drop_with_chip_pct"
+value = "ir_drop_pct + 1.10 * power_mw / 126.8"
+max = 3.0
+
 # the grade's own constraints relaxed to the clk period of releases 1.0 and 1.1
 [[fault]]
 patch = "tests/faults/fast_period_relaxed.patch"
@@ -113,6 +120,13 @@ fails = "sdc"
 patch = "tests/faults/horizontal_minimum_late.patch"
 build = "make fast-source"
 fails = "bench"
+
+# the grade's M5 straps taken out over the rows of the centre bay on the routed database: the drop stays within
+# the locked 3% but leaves the chip less than its share
+[[fault]]
+name = "centre_bay_straps"
+build = "python3 tests/faults/centre_bay_straps.py build/fast/final/sgm_engine.def"
+fails = "goals"
 
 # the small hand-off views of the fast grade, which make fast-views copies from the grade's hand-off build
 [[rebuilt]]
