@@ -121,8 +121,8 @@ patch = "tests/faults/horizontal_minimum_late.patch"
 build = "make fast-source"
 fails = "bench"
 
-# the grade's M5 straps taken out over the rows of the centre bay on the routed database: the drop stays within
-# the locked 3% but leaves the chip less than its share
+# two of every three of the grade's M5 strap pairs taken out over the centre bay on the routed database: the drop
+# stays within the locked 3% but leaves the chip less than its share
 [[fault]]
 name = "centre_bay_straps"
 build = "python3 tests/faults/centre_bay_straps.py build/fast/final/sgm_engine.def"
