@@ -121,12 +121,12 @@ patch = "tests/faults/horizontal_minimum_late.patch"
 build = "make fast-source"
 fails = "bench"
 
-# two of every three of the grade's M5 strap pairs taken out over the centre bay on the routed database: the drop
-# stays within the locked 3% but leaves the chip less than its share
+# three of every four of the grade's M5 strap pairs taken out over the centre bay on the routed database; the
+# sign-off takes no fault on goals, so this one is sized to exceed the locked 3% itself
 [[fault]]
 name = "centre_bay_straps"
 build = "python3 tests/faults/centre_bay_straps.py build/fast/final/sgm_engine.def"
-fails = "goals"
+fails = "ir"
 
 # the small hand-off views of the fast grade, which make fast-views copies from the grade's hand-off build
 [[rebuilt]]

@@ -1,17 +1,17 @@
 #!/usr/bin/env python3
-# deliberate test bug: two of every three M5 strap pairs of the fast grade taken out over the centre bay
-"""Thin the M5 supply straps over the centre bay of a routed DEF, in place, to a third, with their vias.
+# deliberate test bug: three of every four M5 strap pairs of the fast grade taken out over the centre bay
+"""Thin the M5 supply straps over the centre bay of a routed DEF, in place, to a quarter, with their vias.
 
 usage: centre_bay_straps.py DEF
 
 The centre bay lies between macro columns 3 and 4, and its rows reach no rail outside it, so one strap pair
-in three stays to keep every rail and the minima store on the grid; the rails there are then fed every 8.1 um.
+in four stays to keep every rail and the minima store on the grid; the rails there are then fed every 10.8 um.
 """
 import re
 import sys
 
 BAY = (153.41, 217.24)
-KEPT_EVERY = 3
+KEPT_EVERY = 4
 
 STRIPE = re.compile(r"\s*(?:\+ ROUTED|NEW) M5 \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) \( \S+ \d+ \)")
 VIA = re.compile(r"\s*NEW M\d \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) (VIA23|VIA34|VIA45|VIA56|via4_5|via5_6)\S*\s*$",
