@@ -42,17 +42,18 @@ sgm_engine_fast,bench_cycles_per_pixel,6
 sgm_engine_fast,bench_latency_cycles,420
 sgm_engine_fast,bench_latency_spread_cycles,0
 sgm_engine_fast,bench_result_gap_cycles,6
-sgm_engine_fast,cell_area_um2,10402.9
+sgm_engine_fast,cell_area_um2,10339
 sgm_engine_fast,core_area_um2,62361
 sgm_engine_fast,die_area_um2,64668.1
 sgm_engine_fast,excepted_endpoints,984
 sgm_engine_fast,exceptions,10
-sgm_engine_fast,hold_slack_ns,0.009494
+sgm_engine_fast,hold_slack_ns,0.009163
+sgm_engine_fast,ir_drop_with_chip_pct,2.41975
 sgm_engine_fast,max_delays_ns,23.8468
 sgm_engine_fast,period_ns,0.6734
-sgm_engine_fast,power_mw,161.933
-sgm_engine_fast,setup_slack_ns,0.03402
+sgm_engine_fast,power_mw,162.062
+sgm_engine_fast,setup_slack_ns,0.020893
 sgm_engine_fast,synth_cells,46059
 sgm_engine_fast,throughput_mpixel_s,247.5
 sgm_engine_fast,timed_endpoints,61854
-sgm_engine_fast,wire_length_um,568788
+sgm_engine_fast,wire_length_um,566270
