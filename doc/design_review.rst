@@ -323,3 +323,75 @@ SS is such an input and meets setup, so the padding stands. The floorplan
 check keeps its 54.5% tolerance, since the grade's floorplan stands at 53.61%.
 The bench runs at the grade's period. ``ID`` reads the same in release 1.1 and
 the grade, so software cannot tell the grades apart by it.
+
+Fast grade, second release round
+--------------------------------
+
+The plan for the grade's second release was read against the requirements,
+the grade's locked limits, the first release's run records, grid script and
+integration notes, and the drop and track budgets were worked again before
+the first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.1's notes give the chip 1.10% at 126.8 mW. The grade draws
+       161.9 mW, so a chip grid built to those notes drops up to 1.40%, and a
+       block drop of 1.90% would still sum to 3.30%. A uniform half pitch on
+       M5 (1.76%, run 021) misses as well.
+     - serious
+     - The block's drop is at most 3% − 1.10% × *P* / 126.8 mW on the worse
+       rail, 1.60% (11.2 mV) at 161.9 mW, held on the measured power.
+     - the goal below in runs 026 and 027 (2.42%), and the chip's share in
+       :doc:`integration`, section "Fast grade"
+   * - G2
+     - The grade's configuration includes the locked limits, which set
+       ``ir_drop_pct`` to 3. Setting it again in the grade's own file stops
+       every run of the grade with an error.
+     - serious
+     - The grade's file holds the sum as a goal, ``ir_drop_pct + 1.10 *
+       power_mw / 126.8`` at most 3.0.
+     - ``goals`` in the grade's sign-off (runs 026 and 027) and the grade's
+       ``lock`` and ``design`` in CI, which read the configuration; the
+       sign-off takes no fault on ``goals``, so the grid's fault
+       ``centre_bay_straps`` is caught by ``ir`` (run 025)
+   * - G3
+     - Straps kept sparse over the macro columns leave run 021's worst spot,
+       a repair buffer in the fifth column's open slot, at the old pitch,
+       where its rail part grows about four times.
+     - serious
+     - The dense M5 follows the rows, the open slots and the pin-face
+       strips, and each layer's share is read from the current map before a
+       region is kept sparse.
+     - the per-layer table in :doc:`floorplan`, section "Power grid of the
+       fast grade"; the dense M5 covers the whole core, and the worst cells
+       of run 026 lie in the centre bay's rows
+   * - G4
+     - The first release met setup under the router's aim only after its
+       ECO stage, and no lever is left with RTL, constraints, macros, bays
+       and threshold voltages fixed, so a grid that costs routing cannot meet
+       setup under the aim.
+     - serious
+     - Closure is judged on the sign-off's timing, with the grid budgeted
+       14 ps of setup (at least +20 ps at SS) and 18 ps of the horizontal loop
+       (at least +60 ps), the flow's figures recorded beside them.
+     - runs 023, 024 and 026 (setup +20.9 ps, loop +64.3 ps on the sign-off's
+       extraction, −4.6 ps under the aim), and ``make fast-targets``
+   * - G5
+     - M8 and M9 are the block's supply pins in the abstract and in the
+       integration notes' strap table, and the ``ir`` check feeds every M9
+       pin as ideal, so a denser M9 lowers the figure only by feeds that a
+       chip built to the 21.6 um table does not give.
+     - serious
+     - M8, M9 and the vias from M7 up stay as they are, and the grid
+       changes on M1 to M7 only.
+     - ``views-fast/sgm_engine.lef`` equal to the first release's byte for
+       byte, and the M8, M9 and M7 to M9 via shapes of the final DEFs
+       compared in run 026

@@ -459,8 +459,9 @@ check fails that copy for both.
 Fast grade
 ----------
 
-The fast grade keeps this floorplan's outline, pin table, supply grid, macro
-orientations and the rules that size the bays. Its synthesized netlist at
+The fast grade keeps this floorplan's outline, pin table, macro orientations,
+the rules that size the bays and the supply grid from M7 up. Its second
+release changes the M5 and M6 straps (below). Its synthesized netlist at
 673.4 ps fills 53.61% of the core at the floorplan, against 53.33% for release
 1.0, because the standard cells grew by 2.4%, and that stays inside the
 floorplan check's band. The bays follow the units' measured areas as before,
@@ -478,3 +479,124 @@ routing left no marker. Neither the congestion map nor the paths gave a reason
 to move a macro or to size a bay by another rule. The worst paths are a
 ``px_`` input through its hold buffers and the horizontal loop's adders, both
 inside their bays.
+
+The figures above are those of the first release. The second release has the
+same macro places and bays. Its grid takes M3 to M6 tracks (below), and global
+routing uses M2 to M7 at 14.8%, 20.9%, 23.6%, 6.9%, 14.0% and 9.9% of what is
+left. One gcell edge ends 1 track over the reduced capacity, with free tracks
+left, and the fullest gcells lie at (220, 75) um on the west face of the fourth
+macro column, at 119% of what detailed routing can fill, with 0.9% of the die
+over 100% (run 026).
+
+Power grid of the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade draws 161.9 mW, or 231 mA from 0.7 V (run 020). The SRAMs take
+111.4 mW through their M4 bars and the rows 50.6 mW, of which flops take 21.2,
+logic 12.3, repair buffers 7.7, clock buffers 6.6 and hold buffers 2.7 mW. The
+current reaches the block at the M9 straps and enters the lower grid where an
+M7 strap crosses an M8 strap of its own net, on a lattice of 21.6 um both
+ways, since M8, M9 and the vias from M7 up are the block's supply pins and
+stay as release 1.1 has them. Each lattice cell of 467 um² draws 1.7 mA on
+average and up to twice that over the SRAMs and the centre bay's rows.
+
+The first release's drop is split by layer below, along the branch of largest
+current from the worst cell to its M9 feed (``flow/ir_layers.py`` on the
+sign-off's ``ir/`` maps). The walk counts the M1 and M2 rails as M2 alone, so
+its sum overstates the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - first release, ``VDD`` (mV)
+     - second release, ``VDD`` (mV)
+   * - M1 and M2 rails
+     - 5.31
+     - 0.89
+   * - M2 to M5 via stack
+     - 1.84
+     - 0.82
+   * - M5 strap
+     - 1.19
+     - 0.00
+   * - M5 to M6 vias
+     - 2.94
+     - 0.04
+   * - M6 strap
+     - 5.15
+     - 1.30
+   * - M6 to M7 vias
+     - 0.30
+     - 0.05
+   * - M7 strap
+     - 4.06
+     - 2.57
+   * - M8 and the vias from M7 up
+     - 1.53
+     - 1.47
+   * - walk
+     - 22.32
+     - 7.13
+   * - sign-off, worst cell
+     - 19.80 (``clkbuf_leaf_63_clk``)
+     - 7.10 (``hold38977``)
+
+The drop of the first release was set by three parts of the grid. The M6
+straps, 0.288 um at a pitch of 10.8 um, carried each crossing's current
+sideways at 1.32 ohm/um, a sheet resistance across the lattice of
+0.38 ohm/sq × 10.8 um / 0.288 um = 14.3 ohm/sq. The M5 to M6 vias of a
+0.12 um strap hold two cuts (5.9 ohm), and each carried up to 0.9 mA. The
+rails between two M5 feeds 5.4 um apart carried the current of the clock leaf
+buffers and the pin-face registers, up to 45 uA at one cell, at 28 ohm/um for
+M1 and M2 together.
+
+The second release changes M5 and M6 alone.
+
+* M6 lies under every M8 strap of its own net and three times between, at a
+  pitch of 5.4 um and 0.576 um wide. A crossing then feeds an M6 strap
+  through the M6 to M7 vias with no run along M7, and the sheet resistance
+  across the lattice falls to 0.38 × 5.4 / 0.576 = 3.6 ohm/sq. The wider strap
+  takes an array of 8 × 2 cuts at each M5 crossing (0.74 ohm), and there are
+  four times as many crossings.
+* M5 keeps its 0.12 um and halves its pitch to 2.7 um, with the ``VDD`` and
+  ``VSS`` straps 1.35 um apart. A cell's current then runs at most 1.35 um
+  along its rail, so the rail's part halves, and each M2 to M5 stack carries
+  half the current. The stacks keep the base's arrays (1 × 3, 1 × 2 and 1 × 2
+  cuts), each of which blocks about three M3 tracks.
+* M7 keeps its width and pitch, since a wider M7 would change the vias to M8.
+  The lattice's vertical spread is left to M7 and the denser M5, and M7 is the
+  largest part left.
+
+The dense M5 covers the whole core, over the rows, the open slots of columns
+2, 3 and 5, the pin-face strips and the macros, because the current map put
+the worst cells of both releases in the centre bay's rows and at the fourth
+column's pin face, and the SRAMs draw 69% of the current through the M5 to M4
+vias over them. No region was kept sparse.
+
+The cost falls on the tracks. Global routing's capacity after the grid's
+blockages falls by 7.0% on M3 (1,228,580 to 1,142,907), 3.5% on M4, 11.9% on
+M5 and 21.4% on M6, and M7 keeps its own. M3 and M4 carry the lanes east and
+west at 20.9% and 23.6% of what is left, M6 at 14.0%. A trial with 0.216 um M5
+straps (run 023) took one wider cut array at each stack (1 × 3 on M3 to M4, a
+single wide cut from M4 to M5), blocked more of M3 and M4, ended global
+routing 12 tracks over on 12 gcell edges and left the horizontal loop
++34.0 ps at sign-off, for the same 1.01% of drop, so the straps stay at
+0.12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first release (run 020)
+     - second release (run 026)
+   * - static drop, ``VDD``
+     - 2.83% (19.8 mV)
+     - 1.01% (7.1 mV)
+   * - static drop, ``VSS``
+     - 2.08% (14.6 mV)
+     - 0.82% (5.7 mV)
+   * - global route, tracks over
+     - 5 on 4 gcell edges
+     - 1 on 1 gcell edge
+

@@ -245,13 +245,51 @@ budgets are those of release 1.1, and so are the function and the register
 map. ``make fast-handoff`` writes the grade's views into
 ``build/fast/handoff`` and ``make fast-views`` copies the small ones into
 ``views-fast/``, held there by the grade's own ``rebuilt`` check. The
-abstract and the pin table read as those of release 1.1. The chain table
-differs from release 1.1's in chains 6 and 7 (879 and 878 flops, against 880
-and 877), since the chains are stitched on the grade's own placement, and the
-Liberty views and the SDC carry the grade's period and delays.
+abstract and the pin table read as those of release 1.1, and the Liberty
+views and the SDC carry the grade's period and delays.
+
+The grade has two releases. The second (:doc:`release`) changes the supply
+grid on M5 and M6 so that the chip keeps its share of the drop at the grade's
+current, and is the one to integrate. Its abstract, supply pins and pin table
+equal the first release's byte for byte. Placement, scan stitching and the
+clock tree were redone, so the figures below differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first release (run 020)
+     - second release (run 026)
+   * - cells, placed and routed
+     - 65,813
+     - 65,865
+   * - Liberty arcs in each timing view
+     - 432
+     - 432
+   * - scan chains
+     - chains 0 to 15 of 877 to 879 flops on ``clk`` and chain 16 of 155 on
+       ``hclk``; a chain of odd length reads inverted
+     - the same flop counts and polarities
+   * - mean ``clk`` register arrival, SS / FF
+     - 227.9 / 140.2 ps
+     - 233.1 / 143.9 ps
+   * - mean ``hclk`` register arrival, SS / FF
+     - 62.8 / 36.9 ps
+     - 63.8 / 37.3 ps
+   * - port registers from the mean arrival
+     - within 10.5 ps
+     - within 15.4 ps
+   * - static drop, ``VDD`` / ``VSS``
+     - 2.83% (19.8 mV) / 2.08% (14.6 mV)
+     - 1.01% (7.1 mV) / 0.82% (5.7 mV)
+
+The chain table differs from release 1.1's in chains 6 and 7 (879 and 878
+flops, against 880 and 877), since the chains are stitched on the grade's own
+placement. The chip balances its ``clk`` and ``hclk`` trees to the second
+release's mean register arrivals.
 
 The grade delivers its rate only in a chip that moves with it. The figures
-below are the sign-off's, from run 020.
+below are the sign-off's, from run 026.
 
 .. list-table::
    :header-rows: 1
@@ -272,37 +310,19 @@ below are the sign-off's, from run 020.
    * - latency
      - 420 ``clk`` cycles, 282.8 ns from a pixel to its result
    * - IR drop left to the chip
-     - 0.17% of 0.7 V on ``VDD`` and 0.92% on ``VSS``, below release 1.1's
-       1.10%
+     - 1.99% of 0.7 V (13.9 mV) on ``VDD`` and 2.18% (15.3 mV) on ``VSS``,
+       at 231 mA
    * - power
-     - 161.9 mW at TT on the sustained workload (estimate), against 126.8 mW
+     - 162.1 mW at TT on the sustained workload (estimate), against 126.8 mW
        for release 1.1
 
-The macro's own static drop, fed at its M9 straps, is 2.83% (19.8 mV) on
-``VDD`` and 2.08% (14.6 mV) on ``VSS`` at TT, with 7.5 mW for each
+The macro's own static drop, fed at its M9 straps, is 1.01% (7.1 mV) on
+``VDD`` and 0.82% (5.7 mV) on ``VSS`` at TT, with 7.5 mW for each
 ``fakeram7_256x256`` and 1.25 mW for the ``fakeram_256x64`` on top of their
-Liberty power, the specified SRAM power scaled with the access rate. Both
-drops peak at a leaf clock buffer near the middle of the die. The drops add,
-so the chip's grid from the bumps to these straps may drop no more than the
-shares above. The SRAM views are typical only, so power and drop are
-estimates. A trial with the grade's M5 straps at half their pitch dropped
-1.76% on ``VDD`` and would leave the chip 1.24% (run 021), but the grade as
-released keeps the grid of release 1.1, so a chip that takes it must hold its
-own grid's drop to the shares above.
-
-The chip balances its ``clk`` and ``hclk`` trees to the mean register
-arrivals of the grade, which differ from those of release 1.1. The registers
-on port paths lie within 10.5 ps of the mean.
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - mean register arrival at SS (ps)
-     - at FF (ps)
-   * - ``clk``
-     - 227.9
-     - 140.2
-   * - ``hclk``
-     - 62.8
-     - 36.9
+Liberty power, the specified SRAM power scaled with the access rate. The
+drops add, so the chip's grid from the bumps to these straps may drop no more
+than the shares above. A chip grid built to release 1.1's notes (1.10% at
+126.8 mW) drops in proportion to the current, 1.41% (9.8 mV) at the grade's
+162.1 mW, which leaves 0.58% on ``VDD``. The first release dropped 2.83% and
+left the chip 0.17%, too little for such a grid. The SRAM views are typical
+only, so power and drop are estimates.

@@ -4,8 +4,71 @@ Releases
 Each release is named by its commit, since the repository keeps no tags.
 The latest release comes first.
 
-Fast grade of release 1.1
--------------------------
+Fast grade of release 1.1, second release
+-----------------------------------------
+
+The grade's second release changes the supply grid on M5 and M6, so that the
+block's static drop and that of a chip grid built to release 1.1's notes stay
+within 3% together at the grade's current, and takes one hold pad off each of
+29 ``px_`` inputs in the ECO stage. Everything else at the boundary is the
+first release's. The release commit is the one that run 027 checks out: one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout, which rebuilds and signs off
+releases 1.0, 1.1 and the grade.
+
+Contents
+~~~~~~~~
+
+Against the first release (df1aede), ``flow/power.tcl`` lays the grade's M5
+straps at a pitch of 2.7 um and its M6 straps under and between the M8
+straps (:doc:`floorplan`, "Power grid of the fast grade"), ``flow/eco.tcl``
+gives back ``px_`` hold pads that routing made surplus (:doc:`specification`,
+"Second release of the fast grade"), and ``signoff/sgm_engine_fast.toml``
+gains the goal on the drop with the chip's share and the fault
+``centre_bay_straps``. Both flow changes are keyed to the grade, so releases
+1.0 and 1.1 rebuild to the same final DEFs. The views in ``views-fast/`` are
+the second release's. The first release stays buildable from its own commit.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - first release (run 020)
+     - second release (run 026)
+   * - static drop ``VDD`` / ``VSS``
+     - at most 3%
+     - 2.83% / 2.08%
+     - 1.01% / 0.82%
+   * - drop with the chip's share, worse rail
+     - at most 3.0%
+     - 4.24%
+     - 2.42%
+   * - setup slack at SS, hold slack at FF
+     - at least 0; the grid's budget at least +20 ps of setup
+     - +34.0 ps, +9.5 ps
+     - +20.9 ps, +9.2 ps
+   * - horizontal loop at SS, sign-off's extraction
+     - at least 0; the grid's budget at least +60 ps
+     - +78.0 ps
+     - +64.3 ps
+   * - global route overflow, router markers
+     - none as the aim, at most the first release's
+     - 5 tracks on 4 gcell edges, 0
+     - 1 track on 1 gcell edge, 0
+   * - SLVT share, cells routed
+     - at most 32%
+     - 16.9%, 65,813
+     - 18.3%, 65,865
+   * - faults of the grade
+     - each caught
+     - 2 of 2
+     - 3, the grid fault caught by ``ir`` (run 025)
+
+Fast grade of release 1.1, first release
+----------------------------------------
 
 The fast grade is release 1.1 laid out again from synthesis for ``clk`` at
 1.485 GHz (673.4 ps), which gives 247.5 Mpixel/s, in the outline and with the

@@ -545,7 +545,7 @@ one-cycle running minimum as in release 1.1.
      - +231.2 ps
      - +227.4 ps
 
-The grade's flow differs from that of release 1.0 in one setting. At 673.4 ps
+The grade's first release differs from release 1.0's flow in one setting. At 673.4 ps
 repair under the router's aim swapped cells to SLVT at every stage, 2,617
 scan flops among them, and the first layout ended at 38.0% of its cells in
 SLVT, over the limit of 32%, while the sign-off read its setup 35 ps better
@@ -555,7 +555,79 @@ threshold voltage and closes by sizing and buffering alone (runs 019 and
 grade, so releases 1.0 and 1.1 run the same commands as before and rebuild
 the same final DEFs.
 
-The worst path at SS is a ``px_`` input through the five hold buffers that
-its 0 ps minimum input delay asks at FF. Their delay at SS is 2.1 to 2.7 times
-that at FF, and the path still meets setup by 34.0 ps, so the padding was
-left as the hold repair placed it.
+The first release's worst path at SS is a ``px_`` input through the five
+hold buffers that its 0 ps minimum input delay asks at FF. Their delay at SS
+is 2.1 to 2.7 times that at FF, and the path still meets setup by 34.0 ps, so
+the padding was left as the hold repair placed it. The second release gives
+part of it back (below).
+
+Second release of the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release (commit df1aede) drops 2.83% on ``VDD`` at 161.9 mW
+(run 020). The grade takes release 1.1's place in the chip, whose grid was
+sized for 1.10% at release 1.1's 126.8 mW and drops in proportion to the
+block's current, so at the grade's power *P* the chip's part is
+1.10% × *P* / 126.8 mW, and the first release left the sum at 4.2%. The
+second release keeps the sum within the 3% limit on the worse rail. The
+grade's sign-off holds it as a goal, ``ir_drop_pct + 1.10 * power_mw / 126.8``
+at most 3.0, on the measured drop and power.
+
+Only the supply grid on M5 and M6 changes, and the flow's ECO stage gains one
+rule for the ``px_`` inputs. RTL, constraints, outline, pin table and pin
+order, macro places, bays, ``ID``, function and latency are the first
+release's, and so are M7, M8, M9 and the vias from M7 up, which are the
+block's supply pins. The grid is derived in :doc:`floorplan`, section "Power
+grid of the fast grade". Placement, scan stitching and the clock tree are
+redone on the new grid, so cells, clock arrivals and the Liberty views are the
+second release's own (:doc:`integration`).
+
+The denser grid takes M3 to M6 tracks and left the flow 25 ps under the
+router's aim after its ECO stage, the worst paths being ``px_`` inputs padded
+with seven or eight hold buffers. The clock tree stage pads those inputs for
+hold at FF before their wires are routed, and the routed wires add delay of
+their own, so the sign-off read 31 to 34 ps of hold on every ``px_`` input at
+FF while their setup at SS was 7 to 17 ps (run 023). On the fast grade the
+ECO stage therefore takes out pad buffers on a ``px_`` input whose setup at SS
+misses under the router's aim, one at a time, the buffer of least delay at FF
+first, while the input's hold at FF under the aim keeps 10 ps after that
+buffer's delay is taken off. It took one buffer from each of 29 inputs (run 024).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first release (run 020)
+     - second release (run 026)
+   * - static drop, worse rail
+     - 2.83% (``VDD``)
+     - 1.01% (``VDD``)
+   * - static drop, other rail
+     - 2.08% (``VSS``)
+     - 0.82% (``VSS``)
+   * - power
+     - 161.9 mW
+     - 162.1 mW
+   * - drop with the chip's part
+     - 4.24%
+     - 2.42%
+   * - setup at SS, sign-off
+     - +34.0 ps (``px_prior[5]``)
+     - +20.9 ps (``px_left[5]``)
+   * - hold at FF, sign-off
+     - +9.5 ps
+     - +9.2 ps
+   * - horizontal loop at SS, sign-off extraction / flow under the aim
+     - +78.0 / +7.3 ps
+     - +64.3 / −4.6 ps
+   * - into the SRAMs at SS, sign-off extraction
+     - +129.7 ps
+     - +77.4 ps
+   * - SLVT share, cells routed
+     - 16.9%, 65,813
+     - 18.3%, 65,865
+
+The grid's cost stays inside the budget of 14 ps of sign-off setup and 18 ps
+of the loop: setup fell by 13.1 ps and the loop by 13.7 ps. The loop's cells
+were not swapped, and repair keeps threshold voltages from the clock tree on as
+in the first release.

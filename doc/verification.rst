@@ -409,6 +409,14 @@ The grade's faults are the entries of ``signoff/sgm_engine_fast.toml``.
      - ``bench``
      - The entry's build, ``make fast-source``, makes the grade's copy again
        from the faulty sources, and the grade's bench fails on its results.
+   * - three of every four M5 strap pairs of the second release taken out
+       over the centre bay
+     - ``centre_bay_straps.py`` (a build step on the final DEF)
+     - ``ir``
+     - The rails of the centre bay are fed every 10.8 um and the copy drops
+       3.21% on ``VDD`` and 3.30% on ``VSS`` (run 025). The sign-off takes no
+       fault on ``goals``, so the fault is sized to exceed the locked 3%
+       rather than only the goal on the drop with the chip's share.
 
 Running the bench
 -----------------

@@ -21,3 +21,8 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 020,fast_signoff,d7e260e,fast grade: make fast-views and the grade's whole sign-off with --record on the build of run 019,+2.9,0.0,+2.3,5,0,10629.1,65813,58.48,+7.3
 021,fast_m5_half_pitch,a91f75c-dirty,fast grade with M5 straps at 2.7 um (trial in a scratch copy); sign-off ir and slack only,-19.3,-999.4,+3.7,3,0,10651.3,66304,58.52,-5.1
 022,clean_release_signoff,df1aede,make signoff with --release from a clean checkout: releases 1.0 and 1.1 and the fast grade (grade's figures),+2.9,0.0,+2.3,5,0,10629.1,65813,58.48,+7.3
+023,fast_grid_trial_b,ddf15b3-dirty,fast grade with M5 0.216 um at 2.7 um and M6 0.576 um at 5.4 um under the M8 straps (scratch copy); sign-off slack and ir only,-42.0,-14281.5,+0.4,12,0,10479.4,66268,58.24,-37.4
+023,fast_grid_trial_c,ddf15b3-dirty,fast grade with M5 0.12 um at 2.7 um and M6 0.576 um at 5.4 um under the M8 straps (scratch copy); sign-off slack and ir only,-25.2,-2232.2,+2.2,1,0,,65602,58.35,-5.8
+024,fast_input_pads,ddf15b3-dirty,trial C with px_ hold pads given back in the ECO stage (scratch copy); sign-off slack and ir only,-21.2,-1532.7,+2.3,1,0,10565.2,65865,58.38,-4.6
+025,fast_grid_fault,ddf15b3-dirty,run 024's final DEF with M5 straps over the centre bay thinned (scratch copy); sign-off grid and ir only,,,,,,,,,
+026,fast_grid_signoff,f221088,fast grade second release: make fast-views and the grade's whole sign-off with --record; faults refused the goals fault,-21.2,-1532.7,+2.3,1,0,10565.2,65865,58.38,-4.6

@@ -11,7 +11,9 @@ configured over AHB-Lite on a 400 MHz fabric clock. Release 1.1 adds the
 read-only `ID` register at 0x01C by a functional ECO on the routed release 1.0
 layout. The fast grade is release 1.1 laid out again from synthesis for a
 1.485 GHz clock (247.5 Mpixel/s) in the same outline, with the same pins,
-function, register map and latency.
+function, register map and latency. Its second release changes the supply
+grid on M5 and M6 so that the chip keeps its share of the IR drop at the
+grade's current.
 
 ![layout](runs/layout.png)
 
@@ -26,37 +28,57 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 
 ## Targets and results
 
-### Fast grade
+### Fast grade, second release
 
-The figures are those of the fast grade from run 020
-(`runs/020_fast_signoff.rst`): the whole sign-off of the grade,
+The figures are those of the fast grade's second release from run 026
+(`runs/026_fast_grid_signoff.rst`): the whole sign-off of the grade,
 `signoff run signoff/sgm_engine_fast.toml --record`, on the working build of
-commit d7e260e, which ended in SIGNOFF PASS with 30 checks, and the project's
-checks on the same build. Run 022, the release run of commit df1aede from a
-clean checkout, rebuilt the same final DEF and gave the same sign-off
-figures. The limits are `signoff/sgm_engine_fast.limits.toml`,
-those of release 1.1 with `clk` at 673.4 ps, at least 247 Mpixel/s and the SRAM
-power for IR scaled to 7.5 and 1.25 mW.
+the sources of commit f221088, in which 29 checks passed and `faults` stopped
+on the grid fault's `fails = "goals"`, which the sign-off does not take (the
+fault now names `ir`, run 025), and the project's checks on the same build.
+Run 027 is the release run, one `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of the release commit ([doc/release.rst](doc/release.rst)). The limits are
+`signoff/sgm_engine_fast.limits.toml`, those of release 1.1 with `clk` at
+673.4 ps, at least 247 Mpixel/s and the SRAM power for IR scaled to 7.5 and
+1.25 mW, and the grade's configuration adds a goal on the block's drop plus
+the chip grid's drop at the block's power.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| compute clock | 673.4 ps (1.485 GHz) at SS with OCV | setup slack +34.0 ps at SS (a `px_` input) | run 020, sign-off |
-| hold | at SS and FF | +9.5 ps at FF | run 020, sign-off |
-| horizontal loop | slack at SS on the sign-off's extraction, held by the target script | +78.0 ps (+7.3 ps in the flow, under the router's aim) | run 020, `make fast-targets` |
-| other groups at SS | reported | `res_` +88.9 ps, into the SRAMs +129.7 ps, SRAM read +227.4 ps (estimate), AHB +832.3 / +732.4 ps | run 020, `make fast-paths` |
-| throughput | at least 247 Mpixel/s | 247.5 Mpixel/s (6 cycles a pixel) | run 020, sign-off |
-| latency | 420 cycles | 420 cycles (282.8 ns), spread 0, longest gap 6 cycles | run 020, sign-off bench at 673.4 ps |
-| SLVT | at most 32% of cells | 16.9% | run 020, `make fast-targets` |
-| port registers | within 30 ps of the mean arrival | 10.5 ps (sign-off), 8.0 ps (flow) | run 020 |
-| outline, pins | release 1.0's | 357.48 x 180.90 um with the pin table of `flow/pins.csv`, 53.61% at floorplan (check at 54.5%), 58.5% routed | run 020, sign-off goals and `make fast-flow-check` |
-| cells | about 52,000 as placed | 52,898 placed before the tree, 65,813 routed (taps aside) | run 019 |
-| static IR drop | at most 3% per rail, SRAMs at 7.5 and 1.25 mW | 2.83% on `VDD` and 2.08% on `VSS` (estimates), which leaves the chip 0.17% | run 020, sign-off |
-| power | on the sustained workload | 161.9 mW at TT (estimate) | run 020, sign-off |
-| routing, DRC, LVS | as release 1.0 | global route 5 tracks over the reduced capacity on 4 gcell edges (free tracks left), 0 router markers, DRC and LVS pass | runs 019 and 020 |
-| coverage, mutants, faults | as release 1.1, faults of the grade caught | pass, and faults 2 of 2 (the grade's period relaxed, caught by `sdc`, and a 1.0 RTL fault through the grade's copy, caught by `bench`) | run 020, sign-off |
-| equivalence | final netlist equal to the RTL | `equiv` passes against the grade's synthesis at 673.4 ps, and `rtl` against the patched RTL with 80 of 45,116 compare points on random cycles | run 020, sign-off |
-| hand-off views | equal to the ones built | 7 of 7 in `views-fast/` | run 020, sign-off `rebuilt` |
-| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 020, `make fast-netlist-checks` |
+| compute clock | 673.4 ps (1.485 GHz) at SS with OCV | setup slack +20.9 ps at SS (a `px_` input); grid budget at least +20 ps | run 026, sign-off |
+| hold | at SS and FF | +9.2 ps at FF, +19.7 ps at SS | run 026, sign-off |
+| horizontal loop | slack at SS on the sign-off's extraction, held by the target script; grid budget at least +60 ps | +64.3 ps (−4.6 ps in the flow, under the router's aim) | run 026, `make fast-targets` |
+| other groups at SS | reported | `res_` +94.8 ps, into the SRAMs +77.4 ps, SRAM read +232.5 ps (estimate), AHB +848.1 / +742.6 ps | run 026, `make fast-paths` |
+| static IR drop | at most 3% per rail, SRAMs at 7.5 and 1.25 mW | 1.01% (7.1 mV) on `VDD` and 0.82% (5.7 mV) on `VSS` (estimates) | run 026, sign-off |
+| drop with the chip's share | `ir_drop_pct + 1.10 * power_mw / 126.8` at most 3.0 | 2.42% | run 026, sign-off goals |
+| power | on the sustained workload | 162.1 mW at TT (estimate) | run 026, sign-off |
+| throughput | at least 247 Mpixel/s | 247.5 Mpixel/s (6 cycles a pixel) | run 026, sign-off |
+| latency | 420 cycles | 420 cycles (282.8 ns), spread 0, longest gap 6 cycles | run 026, sign-off bench at 673.4 ps |
+| SLVT | at most 32% of cells | 18.3% | run 026, `make fast-targets` |
+| port registers | within 30 ps of the mean arrival | 15.4 ps (sign-off), 12.9 ps (flow) | run 026 |
+| outline, pins, supply pins | the first release's | 357.48 x 180.90 um with the pin table of `flow/pins.csv`; LEF abstract, M8, M9 and the vias from M7 up equal to the first release's | run 026 |
+| cells | about 52,000 as placed | 52,987 placed before the tree, 65,865 routed (taps aside) | run 026 |
+| routing, DRC, LVS | as release 1.0 | global route 1 track over the reduced capacity on 1 gcell edge (first release: 5 on 4), 0 router markers, DRC and LVS pass | run 026 |
+| coverage, mutants, faults | as release 1.1, faults of the grade caught | coverage and mutants pass; faults 2 of 3, the third refused as above; the grid fault caught by `ir` in its copy (3.21% and 3.30%, run 025) | run 026, sign-off |
+| equivalence | final netlist equal to the RTL | `equiv` passes against the grade's synthesis at 673.4 ps, and `rtl` against the patched RTL with 80 of 45,116 compare points on random cycles | run 026, sign-off |
+| hand-off views | equal to the ones built | 7 of 7 in `views-fast/` | run 026, sign-off `rebuilt` |
+| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 026, `make fast-netlist-checks` |
+
+The two grade releases differ as follows; the integration notes give the
+same table.
+
+| figure | first release | second release |
+| --- | --- | --- |
+| commit | df1aede (run 022) | the commit that run 027 checks out |
+| supply grid below M7 | M5 0.12 um at 5.4 um, M6 0.288 um at 10.8 um | M5 0.12 um at 2.7 um, M6 0.576 um at 5.4 um under and between the M8 straps |
+| `px_` hold pads | as the clock tree stage placed them | one taken off each of 29 inputs in the ECO stage |
+| static drop `VDD` / `VSS` | 2.83% / 2.08% | 1.01% / 0.82% |
+| drop with the chip's share, worse rail | 4.24% | 2.42% |
+| mean `clk` register arrival, SS / FF | 227.9 / 140.2 ps | 233.1 / 143.9 ps |
+| scan chains | 16 on `clk` of 877 to 879 flops, 1 on `hclk` of 155; odd lengths read inverted | the same counts and polarities |
+| cells routed | 65,813 | 65,865 |
+| Liberty arcs in each timing view | 432 | 432 |
+| setup at SS / loop, sign-off | +34.0 / +78.0 ps | +20.9 / +64.3 ps |
 
 ### Release 1.1
 
@@ -97,19 +119,27 @@ counts. The bench figures are the sign-off's own.
 
 ## Status
 
-The **fast grade** of release 1.1 is **signed off** and released as commit
-df1aede. Run 022 (`runs/022_clean_release_signoff.rst`), one `make signoff
+The **fast grade's second release** changes the grade's supply grid on M5
+and M6 and gives back surplus hold pads on the `px_` inputs in the ECO stage,
+so that the block's drop (1.01% on `VDD`) and that of a chip grid built to
+release 1.1's notes (1.41% at the grade's 162.1 mW) sum to 2.42%, within the
+3% limit, where the first release summed to 4.24% (runs 023 to 026,
+[doc/floorplan.rst](doc/floorplan.rst) "Power grid of the fast grade"). Setup
+at SS fell from +34.0 to +20.9 ps and the horizontal loop from +78.0 to
++64.3 ps on the sign-off's extraction, inside the grid's budget of at least
++20 and +60 ps. Its release run is run 027. The abstract, supply pins, pin
+table and chain table equal the first release's, and releases 1.0 and 1.1
+rebuild to the same final DEFs.
+
+The grade's **first release** is commit df1aede, **signed off** by run 022
+(`runs/022_clean_release_signoff.rst`), one `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit in 2 h 31 min,
-ended in SIGNOFF PASS with nothing open for release 1.0 (31 checks), for the
-ECO of release 1.1 (32) and for the grade (31, record 21 of 21 and the
-grade's two faults among them), and the project's checks passed on all
-three. Releases 1.0 and 1.1 rebuilt to the same final DEFs as commit df11e79,
-checksums in the run record. The grade is release 1.1's RTL and function laid
-out again at 673.4 ps with no RTL patch of its own, since synthesis and repair
-closed the paths that the budget expected to miss (run 018). Its flow differs
-from release 1.0's in one setting, which keeps each cell's threshold voltage
-in repair from the clock tree on (run 019). The commits after df1aede add
-only records, documents and a comment in `tools/fast.mk`.
+which ended in SIGNOFF PASS with nothing open for release 1.0 (31 checks), for
+the ECO of release 1.1 (32) and for the grade (31), and the project's checks
+passed on all three. It is release 1.1's RTL and function laid out again at
+673.4 ps with no RTL patch of its own (run 018), with repair keeping each
+cell's threshold voltage from the clock tree on (run 019). It stays buildable
+from its own commit.
 
 Release 1.0 is **signed off** at the frozen outline. Run 013, one `make
 signoff` from a clean checkout of commit 903c630 in 74 minutes, ended in
@@ -157,16 +187,20 @@ byte lanes of a narrow read of `ID`, never asserts `hresetn` during a data
 phase at 0x01C, and reads `ID` in the first cycle after `hresetn` only
 because of the reset lengths of its cases.
 
-For the fast grade, the static IR drop of 2.83% on `VDD` meets the 3% limit
-but leaves the chip's grid only 0.17% (run 020). A trial with the grade's M5
-straps at half their pitch dropped 1.76% for 11.7 ps of setup (run 021) and
-is the next change. The ten-cycle minimum of `rst_n` rests on the timing
+For the fast grade, the ten-cycle minimum of `rst_n` rests on the timing
 argument of [doc/crossings.rst](doc/crossings.rst), since the bench has no
-crossing delay. make now redoes a stage when its inputs' content changes
-(`tools/stamps.mk`), but it does not stamp the content of
-`tools/pnr_hooks.tcl`, the kit's files or `flow/image.tcl`. A different
-`FLOW_THREADS` redoes the stages, and a dry run (`make -n`) writes stamps
-into the build folder.
+crossing delay. The sign-off takes no fault on `goals`, so no fault shows the
+goal on the drop with the chip's share failing alone; the grid's fault is
+sized to fail `ir` (run 025). The second release's setup at SS (+20.9 ps)
+lies 0.9 ps above the grid's budget. Power recovery in the clock tree and
+repair buffers (14.3 mW between them in run 020) was not tried, since the
+goal leaves 0.58% of margin. The drop by layer in the floorplan document
+comes from a walk along one branch of the mesh, which counts the M1 and M2
+rails as M2 alone and overstates the sum. make redoes a step when the content
+of its inputs changes (`tools/stamps.mk`), but it does not stamp the kit's
+files. A different `FLOW_THREADS` redoes synthesis and every layout stage on
+purpose, because their results repeat only at a fixed thread count, and a dry
+run (`make -n`) writes nothing into `build/`.
 
 ## Using it
 
