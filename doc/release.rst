@@ -44,7 +44,7 @@ Figures
      - 1.01% / 0.82%
    * - drop with the chip's share, worse rail
      - at most 3.0%
-     - 4.24%
+     - 4.23%
      - 2.42%
    * - setup slack at SS, hold slack at FF
      - at least 0; the grid's budget at least +20 ps of setup

@@ -609,7 +609,7 @@ buffer's delay is taken off. It took one buffer from each of 29 inputs (run 024)
      - 161.9 mW
      - 162.1 mW
    * - drop with the chip's part
-     - 4.24%
+     - 4.23%
      - 2.42%
    * - setup at SS, sign-off
      - +34.0 ps (``px_prior[5]``)

@@ -35,7 +35,7 @@ faults of the first release and refused the grid's new fault, which named
      - 2.83% (19.8 mV) / 2.08%
      - 1.01% (7.1 mV) / 0.82% (5.7 mV)
    * - power; drop with the chip's share
-     - 161.9 mW; 4.24%
+     - 161.9 mW; 4.23%
      - 162.1 mW; 2.42%
    * - setup at SS, sign-off (worst path)
      - +34.0 ps (``px_prior[5]``, five hold buffers)

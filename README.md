@@ -65,7 +65,7 @@ the chip grid's drop at the block's power.
 | scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 026, `make fast-netlist-checks` |
 
 The two grade releases differ as follows; the integration notes give the
-same table.
+boundary figures as well.
 
 | figure | first release | second release |
 | --- | --- | --- |
@@ -73,7 +73,7 @@ same table.
 | supply grid below M7 | M5 0.12 um at 5.4 um, M6 0.288 um at 10.8 um | M5 0.12 um at 2.7 um, M6 0.576 um at 5.4 um under and between the M8 straps |
 | `px_` hold pads | as the clock tree stage placed them | one taken off each of 29 inputs in the ECO stage |
 | static drop `VDD` / `VSS` | 2.83% / 2.08% | 1.01% / 0.82% |
-| drop with the chip's share, worse rail | 4.24% | 2.42% |
+| drop with the chip's share, worse rail | 4.23% | 2.42% |
 | mean `clk` register arrival, SS / FF | 227.9 / 140.2 ps | 233.1 / 143.9 ps |
 | scan chains | 16 on `clk` of 877 to 879 flops, 1 on `hclk` of 155; odd lengths read inverted | the same counts and polarities |
 | cells routed | 65,813 | 65,865 |
@@ -123,7 +123,7 @@ The **fast grade's second release** changes the grade's supply grid on M5
 and M6 and gives back surplus hold pads on the `px_` inputs in the ECO stage,
 so that the block's drop (1.01% on `VDD`) and that of a chip grid built to
 release 1.1's notes (1.41% at the grade's 162.1 mW) sum to 2.42%, within the
-3% limit, where the first release summed to 4.24% (runs 023 to 026,
+3% limit, where the first release summed to 4.23% (runs 023 to 026,
 [doc/floorplan.rst](doc/floorplan.rst) "Power grid of the fast grade"). Setup
 at SS fell from +34.0 to +20.9 ps and the horizontal loop from +78.0 to
 +64.3 ps on the sign-off's extraction, inside the grid's budget of at least
