@@ -582,9 +582,9 @@ grid of the fast grade". Placement, scan stitching and the clock tree are
 redone on the new grid, so cells, clock arrivals and the Liberty views are the
 second release's own (:doc:`integration`).
 
-The denser grid takes M3 to M6 tracks and left the flow 25 ps under the
-router's aim after its ECO stage, the worst paths being ``px_`` inputs padded
-with seven or eight hold buffers. The clock tree stage pads those inputs for
+The denser grid takes M3 to M6 tracks. Its first layout ended 25 ps under the
+router's aim after the ECO stage, and the sign-off's worst path, at +7.2 ps,
+was a ``px_`` input padded with seven hold buffers. The clock tree stage pads those inputs for
 hold at FF before their wires are routed, and the routed wires add delay of
 their own, so the sign-off read 31 to 34 ps of hold on every ``px_`` input at
 FF while their setup at SS was 7 to 17 ps (run 023). On the fast grade the
