@@ -11,9 +11,12 @@ The grade's second release changes the supply grid on M5 and M6, so that the
 block's static drop and that of a chip grid built to release 1.1's notes stay
 within 3% together at the grade's current, and takes one hold pad off each of
 29 ``px_`` inputs in the ECO stage. Everything else at the boundary is the
-first release's. The release commit is the one that run 027 checks out: one ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout, which rebuilds and signs off
-releases 1.0, 1.1 and the grade.
+first release's. The release commit is 30e5aa6. Run 027, one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, rebuilt and
+signed off release 1.0, the ECO of release 1.1 and the grade, each with
+``--release`` and nothing open, and the project's checks passed on all three.
+The final DEFs of releases 1.0 and 1.1 equal those of runs 016 and 022, and
+the grade's equals that of runs 024 and 026 (run 027 gives the checksums).
 
 Contents
 ~~~~~~~~
@@ -37,7 +40,7 @@ Figures
    * - figure
      - specification or goal
      - first release (run 020)
-     - second release (run 026)
+     - second release (runs 026 and 027)
    * - static drop ``VDD`` / ``VSS``
      - at most 3%
      - 2.83% / 2.08%
@@ -65,7 +68,7 @@ Figures
    * - faults of the grade
      - each caught
      - 2 of 2
-     - 3, the grid fault caught by ``ir`` (run 025)
+     - 3 of 3, the grid fault caught by ``ir`` (run 027)
 
 Fast grade of release 1.1, first release
 ----------------------------------------

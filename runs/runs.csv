@@ -26,3 +26,4 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 024,fast_input_pads,ddf15b3-dirty,trial C with px_ hold pads given back in the ECO stage (scratch copy); sign-off slack and ir only,-21.2,-1532.7,+2.3,1,0,10565.2,65865,58.38,-4.6
 025,fast_grid_fault,ddf15b3-dirty,run 024's final DEF with M5 straps over the centre bay thinned (scratch copy); sign-off grid and ir only,,,,,,,,,
 026,fast_grid_signoff,f221088,fast grade second release: make fast-views and the grade's whole sign-off with --record; faults refused the goals fault,-21.2,-1532.7,+2.3,1,0,10565.2,65865,58.38,-4.6
+027,clean_release_signoff,30e5aa6,make signoff with --release from a clean checkout: releases 1.0 and 1.1 and the fast grade's second release (grade's figures),-21.2,-1532.7,+2.3,1,0,10565.2,65865,58.38,-4.6

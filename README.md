@@ -36,8 +36,10 @@ The figures are those of the fast grade's second release from run 026
 the sources of commit f221088, in which 29 checks passed and `faults` stopped
 on the grid fault's `fails = "goals"`, which the sign-off does not take (the
 fault now names `ir`, run 025), and the project's checks on the same build.
-Run 027 is the release run, one `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of the release commit ([doc/release.rst](doc/release.rst)). The limits are
+Run 027 (`runs/027_clean_release_signoff.rst`), one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 30e5aa6,
+rebuilt the same final DEF and gave the same sign-off figures with all three
+faults of the grade caught. The limits are
 `signoff/sgm_engine_fast.limits.toml`, those of release 1.1 with `clk` at
 673.4 ps, at least 247 Mpixel/s and the SRAM power for IR scaled to 7.5 and
 1.25 mW, and the grade's configuration adds a goal on the block's drop plus
@@ -59,7 +61,7 @@ the chip grid's drop at the block's power.
 | outline, pins, supply pins | the first release's | 357.48 x 180.90 um with the pin table of `flow/pins.csv`; LEF abstract, M8, M9 and the vias from M7 up equal to the first release's | run 026 |
 | cells | about 52,000 as placed | 52,987 placed before the tree, 65,865 routed (taps aside) | run 026 |
 | routing, DRC, LVS | as release 1.0 | global route 1 track over the reduced capacity on 1 gcell edge (first release: 5 on 4), 0 router markers, DRC and LVS pass | run 026 |
-| coverage, mutants, faults | as release 1.1, faults of the grade caught | coverage and mutants pass; faults 2 of 3, the third refused as above; the grid fault caught by `ir` in its copy (3.21% and 3.30%, run 025) | run 026, sign-off |
+| coverage, mutants, faults | as release 1.1, faults of the grade caught | coverage and mutants pass; faults 3 of 3 (the grade's period relaxed, caught by `sdc`; a 1.0 RTL fault through the grade's copy, caught by `bench`; the centre bay's M5 straps thinned to a quarter, caught by `ir` at 3.21%) | run 027, sign-off |
 | equivalence | final netlist equal to the RTL | `equiv` passes against the grade's synthesis at 673.4 ps, and `rtl` against the patched RTL with 80 of 45,116 compare points on random cycles | run 026, sign-off |
 | hand-off views | equal to the ones built | 7 of 7 in `views-fast/` | run 026, sign-off `rebuilt` |
 | scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, 14,196 flops | run 026, `make fast-netlist-checks` |
@@ -69,7 +71,7 @@ boundary figures as well.
 
 | figure | first release | second release |
 | --- | --- | --- |
-| commit | df1aede (run 022) | the commit that run 027 checks out |
+| commit | df1aede (run 022) | 30e5aa6 (run 027) |
 | supply grid below M7 | M5 0.12 um at 5.4 um, M6 0.288 um at 10.8 um | M5 0.12 um at 2.7 um, M6 0.576 um at 5.4 um under and between the M8 straps |
 | `px_` hold pads | as the clock tree stage placed them | one taken off each of 29 inputs in the ECO stage |
 | static drop `VDD` / `VSS` | 2.83% / 2.08% | 1.01% / 0.82% |
@@ -119,17 +121,24 @@ counts. The bench figures are the sign-off's own.
 
 ## Status
 
-The **fast grade's second release** changes the grade's supply grid on M5
-and M6 and gives back surplus hold pads on the `px_` inputs in the ECO stage,
-so that the block's drop (1.01% on `VDD`) and that of a chip grid built to
-release 1.1's notes (1.41% at the grade's 162.1 mW) sum to 2.42%, within the
-3% limit, where the first release summed to 4.23% (runs 023 to 026,
+The **fast grade's second release** is **signed off** and released as commit
+30e5aa6. Run 027 (`runs/027_clean_release_signoff.rst`), one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit in 1 h 49 min,
+ended in SIGNOFF PASS with nothing open for release 1.0 (31 checks), for the
+ECO of release 1.1 (32) and for the grade (31, record 22 of 22 and the
+grade's three faults among them), and the project's checks passed on all
+three. Releases 1.0 and 1.1 rebuilt to the same final DEFs as runs 016 and
+022. The second release changes the grade's supply grid on M5 and M6 and
+gives back surplus hold pads on the `px_` inputs in the ECO stage, so that
+the block's drop (1.01% on `VDD`) and that of a chip grid built to release
+1.1's notes (1.41% at the grade's 162.1 mW) sum to 2.42%, within the 3%
+limit, where the first release summed to 4.23% (runs 023 to 026,
 [doc/floorplan.rst](doc/floorplan.rst) "Power grid of the fast grade"). Setup
 at SS fell from +34.0 to +20.9 ps and the horizontal loop from +78.0 to
 +64.3 ps on the sign-off's extraction, inside the grid's budget of at least
-+20 and +60 ps. Its release run is run 027. The abstract, supply pins, pin
-table and chain table equal the first release's, and releases 1.0 and 1.1
-rebuild to the same final DEFs.
++20 and +60 ps. The abstract, supply pins, pin table and chain table equal
+the first release's. The commits after 30e5aa6 add only records and
+documents.
 
 The grade's **first release** is commit df1aede, **signed off** by run 022
 (`runs/022_clean_release_signoff.rst`), one `make signoff
