@@ -9,7 +9,9 @@ FLOW_SDC ?= constraints/sgm_engine.sdc
 SYNTH_LIST ?= rtl/files.f
 RTL_FILES := $(shell cat rtl/files.f)
 SYNTH_INPUTS ?= rtl/files.f $(RTL_FILES)
-export FLOW_DIR FLOW_THREADS FLOW_HOOKS FLOW_SDC
+# the pin table that the pins stage places from and the hand-off compares with; the compact derivative names its own
+FLOW_PINS ?= flow/pins.csv
+export FLOW_DIR FLOW_THREADS FLOW_HOOKS FLOW_SDC FLOW_PINS
 
 # every layout script reads the hook file through flow/common.tcl
 FLOW_COMMON := flow/common.tcl constraints/sgm_engine.sdc $(FLOW_SDC) $(FLOW_HOOKS)
@@ -53,7 +55,7 @@ $(FLOW_DIR)/synth/sgm_engine.v: $(STAMP_DIR)/synth/sgm_engine.v.md5
 	cat $(FLOW_DIR)/synth/summary.txt
 
 # layout, one database a stage
-$(STAMP_DIR)/floorplan.odb.md5: $(FLOW_DIR)/synth/sgm_engine.v flow/floorplan.tcl $(FLOW_COMMON)
+$(STAMP_DIR)/floorplan.odb.md5: $(FLOW_DIR)/synth/sgm_engine.v flow/floorplan.tcl flow/floorplan_compact.tcl $(FLOW_COMMON)
 $(STAMP_DIR)/pins.odb.md5: $(FLOW_DIR)/floorplan.odb flow/pins.tcl $(FLOW_COMMON)
 $(STAMP_DIR)/power.odb.md5: $(FLOW_DIR)/pins.odb flow/power.tcl $(FLOW_COMMON)
 $(STAMP_DIR)/scan.odb.md5: $(FLOW_DIR)/power.odb flow/scan.tcl $(FLOW_COMMON)
@@ -107,10 +109,10 @@ flow-images: $(FLOW_IMAGES)
 # floorplan and scan targets on the placed design
 flow-check: $(FLOW_DIR)/place.odb
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/place.def --plan $(FLOW_DIR)/reports/floorplan.plan \
-	  --floorplan $(FLOW_DIR)/floorplan.def
+	  --floorplan $(FLOW_DIR)/floorplan.def $(if $(FLOW_GRADE),--grade $(FLOW_GRADE))
 
 flow-check-test: $(FLOW_DIR)/place.odb
-	$(PYTHON) flow/test_check_floorplan.py $(FLOW_DIR)
+	$(PYTHON) flow/test_check_floorplan.py $(FLOW_DIR) $(FLOW_GRADE)
 
 # worst path of each group on the final layout, one corner a session; CORNER in PATHS_SPEF stands for SS or FF,
 # so that sign-off's own extraction serves (PATHS_SPEF=build/signoff/sgm_engine/parasitics/CORNER.spef)

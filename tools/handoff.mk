@@ -52,14 +52,14 @@ $(HANDOFF_DIR)/sgm_engine_%.sdc: $(STAMP_DIR)/handoff/sgm_engine_%.sdc.md5
 	tail -n 1 $(FLOW_DIR)/logs/handoff_sdc_check_$*.log
 
 # pin order of the final layout, which must equal the table that the pins stage placed from
-$(STAMP_DIR)/handoff/sgm_engine_pins.csv.md5: $(FLOW_DIR)/final/sgm_engine.def flow/pin_table.py flow/pins.csv
+$(STAMP_DIR)/handoff/sgm_engine_pins.csv.md5: $(FLOW_DIR)/final/sgm_engine.def flow/pin_table.py $(FLOW_PINS)
 
 $(HANDOFF_DIR)/sgm_engine_pins.csv: $(STAMP_DIR)/handoff/sgm_engine_pins.csv.md5
 	mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) flow/pin_table.py $(FLOW_DIR)/final/sgm_engine.def --output $@ --compare flow/pins.csv || { rm -f $@; exit 1; }
+	$(PYTHON) flow/pin_table.py $(FLOW_DIR)/final/sgm_engine.def --output $@ --compare $(FLOW_PINS) || { rm -f $@; exit 1; }
 
 # the pins stage places every pin from the committed table
-$(STAMP_DIR)/pins.odb.md5: flow/pins.csv
+$(STAMP_DIR)/pins.odb.md5: $(FLOW_PINS)
 
 # both checks of the hand-off on a bad input: a pin table with px_valid moved, and constraints that match nothing
 handoff-check-test: $(FLOW_DIR)/final/sgm_engine.def $(HANDOFF_DIR)/sgm_engine.v
