@@ -16,6 +16,7 @@ include tools/netlist_sim.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/fast.mk
+include tools/compact.mk
 
 # reference model and generated bench cases
 model-test:
@@ -39,7 +40,7 @@ early: $(FLOW_DIR)/place.def
 
 ci-flow: place flow-check flow-check-test equivalence early
 
-ci: model-test ci-signoff ci-eco ci-fast ci-flow
+ci: model-test ci-signoff ci-eco ci-fast ci-compact ci-flow
 
 # targets that the sign-off command does not measure, and the check's own failure on a missed summary
 targets: $(FLOW_DIR)/final.odb
@@ -52,7 +53,8 @@ targets-test:
 	  --loop-paths tests/cases/targets/loop_missed.tsv > /dev/null
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks and the worst paths by group on
-# the sign-off's extraction; release 1.0 first, then the ECO of release 1.1 on its database, then the fast grade
+# the sign-off's extraction; release 1.0 first, then the ECO of release 1.1 on its database, then the fast grade,
+# then the compact derivative
 signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
 	  echo $$? > build/signoff/sgm_engine.status
@@ -66,9 +68,14 @@ signoff: gds handoff
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine_fast; \
 	  echo $$? > build/signoff/sgm_engine_fast.status
 	$(MAKE) fast-flow-check fast-netlist-checks fast-targets
+	$(MAKE) compact-gds compact-handoff
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine_compact; \
+	  echo $$? > build/signoff/sgm_engine_compact.status
+	$(MAKE) compact-flow-check compact-flow-check-test compact-netlist-checks compact-targets
 	test "$$(cat build/signoff/sgm_engine.status)" = 0
 	test "$$(cat build/signoff/sgm_engine_eco.status)" = 0
 	test "$$(cat build/signoff/sgm_engine_fast.status)" = 0
+	test "$$(cat build/signoff/sgm_engine_compact.status)" = 0
 
 clean:
-	rm -rf build/sim build/flow build/eco build/fast build/signoff
+	rm -rf build/sim build/flow build/eco build/fast build/compact build/signoff

@@ -22,6 +22,29 @@ SCAN_ENABLE_FANOUT = 64
 SLVT_LIMIT = 32.0
 FIRST_STAGE = re.compile(r".*_sync\.capture.*")
 
+# the compact derivative's outline, frozen at its first placement (flow/floorplan_compact.tcl), its starting
+# utilization and aspect, and its five columns: A to E are 1 to 5, D back to back with C over an open slot; the
+# minima store stands against column B with its pins east
+COMPACT = {
+    "die": (0.0, 0.0, 292.086, 180.90),
+    "core": (2.16, 2.16, 289.926, 178.74),
+    "utilization": 65.0,
+    "placed_limit": 74.0,
+    "aspect": (1.5, 1.75),
+    "macros": {
+        "u_upper_left.u_sram0.u_macro": (1, "MY"),
+        "u_upper_left.u_sram1.u_macro": (1, "MY"),
+        "u_up.u_sram0.u_macro": (2, "MY"),
+        "u_upper_left.u_sram2.u_macro": (2, "R0"),
+        "u_up.u_sram1.u_macro": (3, "R0"),
+        "u_up.u_sram2.u_macro": (3, "R0"),
+        "u_upper_right.u_sram0.u_macro": (4, "MY"),
+        "u_upper_right.u_sram1.u_macro": (5, "R0"),
+        "u_upper_right.u_sram2.u_macro": (5, "R0"),
+    },
+    "store": "MY",
+}
+
 # column and orientation of each macro; R0 has its pins on the west edge, MY on the east
 MACROS = {
     "u_upper_left.u_sram0.u_macro": (1, "MY"),
@@ -35,6 +58,7 @@ MACROS = {
     "u_upper_right.u_sram2.u_macro": (6, "R0"),
 }
 STORE = "u_minima_store.u_sram.u_macro"
+STORE_ORIENTATION = "R0"
 DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
 
 
@@ -150,6 +174,8 @@ def read_plan(path):
                 plan["column"][int(words[1])] = float(words[2])
             elif words[0] == "bay":
                 plan["bay"][words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] in ("bay_density_pct", "unit_area_um2"):
+                plan.setdefault(words[0], {})[words[1]] = float(words[2])
             else:
                 plan[words[0]] = [float(w) for w in words[1:]]
     return plan
@@ -169,7 +195,8 @@ def check_outline(design, floorplan, misses):
             *core, *FROZEN_CORE))
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
-        misses.append(f"core is {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, an aspect of {aspect:.2f}, not about 2:1")
+        misses.append(f"core is {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, an aspect of {aspect:.2f}, "
+                      f"not within {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
     if floorplan is not None:
         start = floorplan.utilization()
         if abs(start - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
@@ -199,8 +226,8 @@ def check_macros(design, plan, halo, misses):
             misses.append(f"macro {name} is flush with neither the north nor the south edge of the core")
     if STORE in design.components:
         x, y, placed_orientation = design.components[STORE]["location"]
-        if DEF_ORIENTATIONS.get(placed_orientation) != "R0":
-            misses.append(f"macro {STORE} stands {DEF_ORIENTATIONS.get(placed_orientation)}, not R0")
+        if DEF_ORIENTATIONS.get(placed_orientation) != STORE_ORIENTATION:
+            misses.append(f"macro {STORE} stands {DEF_ORIENTATIONS.get(placed_orientation)}, not {STORE_ORIENTATION}")
         if plan:
             left, width = plan["bay"]["centre"]
             if not left <= x and x + design.components[STORE]["size"][0] <= left + width:
@@ -451,7 +478,13 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--plan", help="the floorplan stage's plan of columns and bays")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--grade", default="", help="compact for the compact derivative's outline and columns")
     args = parser.parse_args()
+    if args.grade == "compact":
+        global FROZEN_DIE, FROZEN_CORE, TARGET_UTILIZATION, PLACED_UTILIZATION_LIMIT, ASPECT_RANGE, MACROS, STORE_ORIENTATION
+        FROZEN_DIE, FROZEN_CORE = COMPACT["die"], COMPACT["core"]
+        TARGET_UTILIZATION, PLACED_UTILIZATION_LIMIT = COMPACT["utilization"], COMPACT["placed_limit"]
+        ASPECT_RANGE, MACROS, STORE_ORIENTATION = COMPACT["aspect"], COMPACT["macros"], COMPACT["store"]
 
     sizes = read_lef_sizes(args.lef_dir)
     design = Design(args.placed, sizes)

@@ -6,15 +6,19 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
-# pin table
-set table [open flow/pins.csv]
+# pin table: flow/pins.csv, or the file that FLOW_PINS names (the compact derivative's)
+set pin_table flow/pins.csv
+if {[info exists ::env(FLOW_PINS)] && $::env(FLOW_PINS) ne ""} {
+    set pin_table $::env(FLOW_PINS)
+}
+set table [open $pin_table]
 set rows [lmap line [split [read $table] \n] {
     if {$line eq "" || [string match #* $line]} continue
     split $line ,
 }]
 close $table
 if {[lindex $rows 0] ne {port edge layer order position_um}} {
-    error "flow/pins.csv does not start with the columns port, edge, layer, order and position_um"
+    error "$pin_table does not start with the columns port, edge, layer, order and position_um"
 }
 
 # each pin at its position along its edge, on the die boundary

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-if {$grade eq "fast"} {
+if {$grade in {fast compact}} {
     # the fast grade's current enters at the crossings of the M7 and M8 straps, which stay where release 1.1 has
     # them; M6 runs under every M8 strap of its own net and three times between, so that each crossing feeds an M6
     # strap directly, and M5 at half the base's pitch halves each rail's run between feeds (doc/floorplan.rst)

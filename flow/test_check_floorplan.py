@@ -8,10 +8,10 @@ MOVED_PIN = "px_valid"
 FLIPPED_MACRO = "u_up.u_sram0.u_macro"
 
 
-def run_check(flow_dir, placed):
+def run_check(flow_dir, placed, grade):
     command = [sys.executable, "flow/check_floorplan.py", placed,
                "--plan", os.path.join(flow_dir, "reports", "floorplan.plan"),
-               "--floorplan", os.path.join(flow_dir, "floorplan.def")]
+               "--floorplan", os.path.join(flow_dir, "floorplan.def"), "--grade", grade]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -40,11 +40,12 @@ def perturb(text):
 
 def main():
     flow_dir = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+    grade = sys.argv[2] if len(sys.argv) > 2 else ""
     placed = os.path.join(flow_dir, "place.def")
     work_dir = os.path.join(flow_dir, "check_test")
     os.makedirs(work_dir, exist_ok=True)
 
-    code, report = run_check(flow_dir, placed)
+    code, report = run_check(flow_dir, placed, grade)
     for name in (MOVED_PIN, FLIPPED_MACRO, "die is"):
         if name in report:
             print(report)
@@ -54,12 +55,17 @@ def main():
     perturbed = os.path.join(work_dir, "place_perturbed.def")
     with open(placed) as source, open(perturbed, "w") as target:
         target.write(perturb(source.read()))
-    code, report = run_check(flow_dir, perturbed)
+    code, report = run_check(flow_dir, perturbed, grade)
     print(report)
     if code == 0:
         print("FAIL: the check passed a layout with a pin on the wrong edge, a flipped macro and a taller die")
         return 1
-    wanted = [f"pin {MOVED_PIN} is on the east edge", f"macro {FLIPPED_MACRO} stands", "die is (0.000 0.000) (357.480 181.170)"]
+    with open(placed) as source:
+        unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", source.read()).group(1))
+    with open(perturbed) as source:
+        die = [int(value) / unit for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", source.read()).groups()]
+    wanted = [f"pin {MOVED_PIN} is on the east edge", f"macro {FLIPPED_MACRO} stands",
+              "die is ({:.3f} {:.3f}) ({:.3f} {:.3f})".format(*die)]
     missing = [w for w in wanted if w not in report]
     if missing:
         print(f"FAIL: the check did not name {', '.join(missing)}")

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-# deliberate test bug: three of every four M5 strap pairs of the fast grade taken out over the centre bay
-"""Thin the M5 supply straps over the centre bay of a routed DEF, in place, to a quarter, with their vias.
+# deliberate test bug: three of every four M5 strap pairs taken out over one bay
+"""Thin the M5 supply straps over a bay of a routed DEF, in place, to a quarter, with their vias.
 
-usage: centre_bay_straps.py DEF
+usage: centre_bay_straps.py DEF [--bay WEST EAST]
 
-The centre bay lies between macro columns 3 and 4, and its rows reach no rail outside it, so one strap pair
-in four stays to keep every rail and the minima store on the grid; the rails there are then fed every 10.8 um.
+By default the bay is the fast grade's centre bay, between macro columns 3 and 4, whose rows reach no rail outside
+it, so one strap pair in four stays to keep every rail and the minima store on the grid; the rails there are then
+fed every 10.8 um. --bay names another bay by its west and east edges in um (the compact derivative's upper-right
+bay with column D's open slot).
 """
+import argparse
 import re
 import sys
 
@@ -22,14 +25,18 @@ NET = re.compile(r"\s*- (\S+) ")
 
 
 def main():
-    path = sys.argv[1]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--bay", nargs=2, type=float, default=BAY, metavar=("WEST", "EAST"))
+    args = parser.parse_args()
+    path = args.def_file
     with open(path) as handle:
         lines = handle.readlines()
 
     units = next((int(m.group(1)) for m in map(re.compile(r"UNITS DISTANCE MICRONS (\d+)").match, lines) if m), None)
     if units is None:
         sys.exit(f"{path}: no units")
-    low, high = (round(edge * units) for edge in BAY)
+    low, high = (round(edge * units) for edge in args.bay)
 
     # strap positions of each supply net in the bay, west to east
     straps = {}
@@ -86,7 +93,7 @@ def main():
         handle.writelines(out)
     kept = sum(len(xs) for xs in straps.values()) - sum(len(xs) for xs in removed.values())
     print(f"{path}: removed {counts['straps']} M5 strap pieces, {counts['vias']} vias and {counts['patches']} patches "
-          f"over the centre bay, "
+          f"over the bay from {args.bay[0]} to {args.bay[1]} um, "
           f"{kept} straps kept")
 
 
