@@ -195,9 +195,44 @@ place_macro -macro_name u_minima_store.u_sram.u_macro -location [list $store_x $
 
 # gaps between stacked macros
 if {$gap < 14.0} {
+    set gap_spans {}
     foreach column {1 2 3 5} {
-        create_blockage -region [list [expr {$column_x($column) - $halo_x}] [expr {$south + $sram_height}] \
-            [expr {$column_x($column) + $sram_width + $halo_x}] $north]
+        set west [expr {$column_x($column) - $halo_x}]
+        set east [expr {$column_x($column) + $sram_width + $halo_x}]
+        create_blockage -region [list $west [expr {$south + $sram_height}] $east $north]
+        lappend gap_spans [list $west $east]
+    }
+
+    # rows across the gaps
+    # the rows at the height of the gaps run the whole core, and the taps that fall under the blockages go with
+    # them, so that cells in a bay's piece of such a row stood up to 62 um from a tap (sign-off, first layout of the
+    # derivative); each row is cut at the blockages here, and tapcell caps and taps every piece
+    set gap_bottom [ord::microns_to_dbu [expr {$south + $sram_height}]]
+    set gap_top [ord::microns_to_dbu $north]
+    set site_dbu [ord::microns_to_dbu $site_width]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $gap_bottom || [$box yMax] > $gap_top} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set row_west [$box xMin]
+        set row_east [$box xMax]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set from $row_west
+        foreach span [lsort -real -index 0 $gap_spans] {
+            set to [expr {$site_dbu * int(floor(([ord::microns_to_dbu [lindex $span 0]] - $row_west) / double($site_dbu))) + $row_west}]
+            if {$to > $from} {
+                odb::dbRow_create $block ${name}_$from $site $from $y $orient HORIZONTAL [expr {($to - $from) / $site_dbu}] $site_dbu
+            }
+            set from [expr {$site_dbu * int(ceil(([ord::microns_to_dbu [lindex $span 1]] - $row_west) / double($site_dbu))) + $row_west}]
+        }
+        if {$row_east > $from} {
+            odb::dbRow_create $block ${name}_$from $site $from $y $orient HORIZONTAL [expr {($row_east - $from) / $site_dbu}] $site_dbu
+        }
     }
 }
 
