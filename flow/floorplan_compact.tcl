@@ -68,6 +68,11 @@ set bay_units {
     east {top}
 }
 set bay_faces {west 0 upper_left 2 centre 2 upper_right 2 east 0}
+# where two SRAM faces look at each other across a bay (A and B's south SRAMs, D and E's north ones) the bay keeps
+# release 1.0's 15.39 um: at 14 um the derivative's second layout ended global routing 28 tracks over on 28 gcell
+# edges, most of them at those faces
+set facing_bays {upper_left upper_right}
+set facing_bay 15.39
 # cell area grows from synthesis to placement by about 1.21 times (release 1.0, runs/001), and no bay may be over
 # 60% full at placement
 set growth 1.21
@@ -91,6 +96,9 @@ dict for {bay units} $bay_units {
     }
     dict set bay_area $bay $area
     dict set bay_least $bay [expr {max($least_bay, [dict get $bay_faces $bay] * $strip_width)}]
+    if {$bay in $facing_bays} {
+        dict set bay_least $bay [expr {max([dict get $bay_least $bay], $facing_bay)}]
+    }
 }
 
 # tapcell keeps a row piece only where it is wider than the least width by more than an end cap (0.108 um): at the

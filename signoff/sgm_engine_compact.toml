@@ -108,7 +108,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 # fault on goals, so this one is sized to exceed the locked 3% itself
 [[fault]]
 name = "upper_right_bay_straps"
-build = "python3 tests/faults/centre_bay_straps.py build/compact/final/sgm_engine.def --bay 188.72 238.25"
+build = "python3 tests/faults/centre_bay_straps.py build/compact/final/sgm_engine.def --bay 187.37 238.30"
 fails = "ir"
 
 # the small hand-off views of the compact derivative, which make compact-views copies from its hand-off build
