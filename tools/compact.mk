@@ -7,7 +7,7 @@ COMPACT_STAMP_DIR := $(STAMP_ROOT)$(COMPACT_DIR)/stamps
 
 .PHONY: compact compact-source compact-synth compact-floorplan compact-place compact-cts compact-route compact-gds \
         compact-handoff compact-views compact-picture compact-equivalence compact-netlist-checks compact-targets \
-        compact-paths compact-flow-check compact-flow-check-test ci-compact
+        compact-paths compact-flow-check compact-flow-check-test compact-crossings ci-compact
 
 # the compact derivative: release 1.1's sources and constraints, synthesized from scratch at 841.7 ps and laid out
 # by the base's flow in its own outline and folder, through fill and GDS; it has no RTL patch of its own
@@ -88,3 +88,20 @@ compact-targets: compact-paths
 # what CI runs of the derivative
 ci-compact: compact-source
 	signoff run $(COMPACT_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci_compact
+
+# the floorplan's figures on the built layout: each bay's density and each unit's bays at placement, the worst path
+# of each unit-to-unit connection across the columns at placement and routed (flow's extraction, SS), and the metal
+# over each column
+compact-crossings:
+	mkdir -p $(COMPACT_DIR)/crossings $(COMPACT_DIR)/logs
+	$(PYTHON) flow/bay_report.py $(COMPACT_DIR)/place.def --plan $(COMPACT_DIR)/reports/floorplan.plan \
+	  > $(COMPACT_DIR)/crossings/bays.txt
+	for stage in place final; do \
+	  FLOW_DIR=$(COMPACT_DIR) FLOW_HOOKS= SIGNOFF_CORNER=SS SIGNOFF_MODE=func CROSSINGS_STAGE=$$stage \
+	    CROSSINGS_SPEF=$(COMPACT_DIR)/final.spef CROSSINGS_REPORT=$(COMPACT_DIR)/crossings/$$stage.tsv \
+	    openroad -no_init -exit flow/column_crossings.tcl > $(COMPACT_DIR)/logs/crossings_$$stage.log 2>&1 \
+	    || { tail -n 5 $(COMPACT_DIR)/logs/crossings_$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) flow/column_metal.py $(COMPACT_DIR)/final/sgm_engine.def --plan $(COMPACT_DIR)/reports/floorplan.plan \
+	  > $(COMPACT_DIR)/crossings/column_metal.txt
+	cat $(COMPACT_DIR)/crossings/bays.txt $(COMPACT_DIR)/crossings/final.tsv $(COMPACT_DIR)/crossings/column_metal.txt
