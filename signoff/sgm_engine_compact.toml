@@ -103,12 +103,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after a first placement"
 
-# three of every four of the derivative's M5 strap pairs taken out over the upper-right bay and column D's open
+# five of every six of the derivative's M5 strap pairs taken out over the upper-right bay and column D's open
 # slot, where the sum, check and upper-right units draw the densest current of the derivative; the sign-off takes no
-# fault on goals, so this one is sized to exceed the locked 3% itself
+# fault on goals, so this one is sized to exceed the locked 3% itself (three of every four left 2.54%, run 030)
 [[fault]]
 name = "upper_right_bay_straps"
-build = "python3 tests/faults/centre_bay_straps.py build/compact/final/sgm_engine.def --bay 187.37 238.30"
+build = "python3 tests/faults/centre_bay_straps.py build/compact/final/sgm_engine.def --bay 187.37 238.30 --kept-every 6"
 fails = "ir"
 
 # the small hand-off views of the compact derivative, which make compact-views copies from its hand-off build

@@ -2,12 +2,12 @@
 # deliberate test bug: three of every four M5 strap pairs taken out over one bay
 """Thin the M5 supply straps over a bay of a routed DEF, in place, to a quarter, with their vias.
 
-usage: centre_bay_straps.py DEF [--bay WEST EAST]
+usage: centre_bay_straps.py DEF [--bay WEST EAST] [--kept-every N]
 
 By default the bay is the fast grade's centre bay, between macro columns 3 and 4, whose rows reach no rail outside
 it, so one strap pair in four stays to keep every rail and the minima store on the grid; the rails there are then
 fed every 10.8 um. --bay names another bay by its west and east edges in um (the compact derivative's upper-right
-bay with column D's open slot).
+bay with column D's open slot), and --kept-every keeps one pair in N instead of one in four.
 """
 import argparse
 import re
@@ -28,6 +28,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--bay", nargs=2, type=float, default=BAY, metavar=("WEST", "EAST"))
+    parser.add_argument("--kept-every", type=int, default=KEPT_EVERY, metavar="N", help="strap pairs kept: one in N")
     args = parser.parse_args()
     path = args.def_file
     with open(path) as handle:
@@ -56,7 +57,7 @@ def main():
                 straps.setdefault(net, set()).add(int(match.group(1)))
     if set(straps) != {"VDD", "VSS"}:
         sys.exit(f"{path}: expected M5 straps of VDD and VSS in the bay, found {sorted(straps)}")
-    removed = {name: {x for index, x in enumerate(sorted(xs)) if index % KEPT_EVERY}
+    removed = {name: {x for index, x in enumerate(sorted(xs)) if index % args.kept_every}
                for name, xs in straps.items()}
 
     out = []
