@@ -395,3 +395,71 @@ the first script.
      - ``views-fast/sgm_engine.lef`` equal to the first release's byte for
        byte, and the M8, M9 and M7 to M9 via shapes of the final DEFs
        compared in run 026
+
+Compact derivative round
+------------------------
+
+The plan for the compact derivative was read against the requirements, the
+derivative's locked limits as drafted and release 1.1's documents and run
+records, and the bay, area and drop budgets were worked again before the first
+script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Five columns leave 104 um of bays. With three bays at the 14 um that
+       taps need, the west bay has 18.6 um and the centre bay 43.6 um for
+       5,357 of the 7,181 um² of synthesized cells, so with release 1.0's
+       growth of 1.21 times to placement the centre bay, less the minima
+       store, stands at 67% and the west bay at 59%, where the flow places at
+       0.6 density. Column C is full, so D's open slot reaches only the
+       upper-right bay.
+     - serious
+     - Each bay is sized for one density at placement, none over 60%, with
+       the minima store's footprint taken from the centre bay and D's slot
+       given to the upper-right bay. The check unit stands east of columns C
+       and D in the upper-right bay and D's slot.
+     - the bay table of :doc:`floorplan`, section "Compact derivative"
+       (planned 40% to 53%, placed 41% to 50%, run 030), the congestion read
+       at global route in runs 028 to 030, and the bays found too narrow to
+       route between facing SRAM faces in run 029
+   * - C2
+     - The draft goal ``ir_drop_pct + 1.10 * power_mw / 126.8`` takes the
+       chip's share of release 1.1's footprint. The derivative draws about
+       release 1.1's current from 18% less area through 14 M9 straps of each
+       net against 17, so a chip grid built to release 1.1's notes drops
+       about 1.35%, and a block drop of 1.85% passes the draft goal at 2.95%
+       while the real sum is 3.19%.
+     - serious
+     - The locked goal is ``ir_drop_pct + 1.10 * (power_mw / 126.8) *
+       (64668 / die_area_um2)`` at most 3.0.
+     - ``goals`` in the derivative's sign-off (2.27%, run 030), and the
+       chip's share on both rails in :doc:`integration`, section "Compact
+       derivative"; the sign-off takes no fault on ``goals``, so the grid's
+       fault ``upper_right_bay_straps`` is caught by ``ir``
+   * - C3
+     - A goal on ``die_area_um2`` alone lets a die of 300.0 x 176.58 um
+       (52,974 um²) pass, which is wider than the slot and too short for the
+       abutment.
+     - serious
+     - The locked limits hold ``die_height_um`` at 180.90 um,
+       ``die_width_um`` at most 293.0 um and ``die_area_um2`` at most 53,000.
+     - ``goals`` in the derivative's sign-off (292.086 x 180.90 um,
+       52,838 um², run 030), and the derivative's outline in
+       ``flow/check_floorplan.py --grade compact``, seen failing on a die one
+       row taller (``make compact-flow-check-test``)
+
+Lesser points of the same round were taken in as follows. The project's
+floorplan check takes the derivative's aspect (1.5 to 1.75) and utilization
+(65% within 1.5 points at the floorplan) with ``--grade compact`` and keeps
+release 1.1's figures for the other levels. The room that the denser bays
+may spend is the flow's under the router's aim, so each routed record gives
+the flow's figures beside the sign-off's. Global routing keeps the fast
+grade's first release (5 tracks on 4 gcell edges) as its bound.

@@ -600,3 +600,286 @@ routing 12 tracks over on 12 gcell edges and left the horizontal loop
      - 5 on 4 gcell edges
      - 1 on 1 gcell edge
 
+
+Compact derivative
+------------------
+
+The compact derivative, ``sgm_engine_compact``, is release 1.1 laid out again
+in a slot of release 1.1's height and at most 293.0 um wide, at 65% starting
+utilization. Its outline, columns and bays are set by
+``flow/floorplan_compact.tcl``, which ``flow/floorplan.tcl`` reads when
+``FLOW_GRADE`` is ``compact``. Releases 1.0, 1.1 and the fast grade keep the
+sections above, and rebuild to the same final DEFs.
+
+Outline
+~~~~~~~
+
+The derivative's own synthesis gives 7,188.9 um² of cells at the floorplan,
+and the macros cover 25,839.2 um². The core keeps 654 rows (176.58 um), and
+at 65% its width is
+
+.. math::
+
+   w = \frac{7188.9 + 25839.2}{0.65 \times 176.58} = 287.76\ \text{um},
+
+rounded up to 5,329 sites, 287.766 um. With release 1.1's margins of 2.16 um
+the die is 292.086 x 180.90 um, 52,838 um², 18.3% less than release 1.1's
+64,668 um². The core's aspect is 1.63. The utilization at the floorplan is
+65.00%, and placement reaches 68.4%. The outline was written into the script
+as numbers once the first placement passed, and the script stops on a netlist
+that would fill more than 66.5%, the upper end of the floorplan check's
+tolerance for the derivative.
+
+Columns
+~~~~~~~
+
+Six columns would leave about 70 um of bays, so the derivative has five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros
+     - orientation
+     - x (um)
+   * - A
+     - upper-left SRAMs 0 (north) and 1 (south)
+     - MY, pins east
+     - 25.056
+   * - B
+     - up SRAM 0 (north), upper-left SRAM 2 (south)
+     - MY, pins east; R0, pins west
+     - 78.030
+   * - C
+     - up SRAMs 1 (north) and 2 (south)
+     - R0, pins west
+     - 154.116
+   * - D
+     - upper-right SRAM 0 (north), open slot south
+     - MY, pins east
+     - 187.488
+   * - E
+     - upper-right SRAMs 1 (north) and 2 (south)
+     - R0, pins west
+     - 240.462
+
+C and D stand back to back, two sites apart. Every SRAM faces the bay of its
+path unit. Up SRAM 0 stands north in column B so that the centre bay has one
+pin face on each side at the north, and the up SRAMs 1 and 2 and the minima
+store share the south. The minima store stands against column B's halo with
+its pins east. Centred in the bay, as in release 1.0, it left two row pieces of
+9.7 um on either side, which tapcell drops, and column B's south SRAM turns its
+back to the centre bay.
+
+Columns A, B, C and E hold two macros with the 8.54 um gap of release 1.0
+between them, under a placement blockage. The rows at the height of the gaps
+run across the whole core. The first layout kept them whole, and the taps that
+fell under the blockages were removed with them, so that the sign-off found
+494 cells up to 62.3 um from a tap and 11 untapped n-wells in the upper-left
+bay. Those rows are now cut at the blockages before tapcell runs, and every
+piece gets end caps and taps. Tapcell also keeps a row piece only where it is
+wider than its least width by more than an end cap (0.108 um), so the least
+width given to it is four sites under the 14 um of the narrowest bay.
+
+Bays
+~~~~
+
+The width left for bays is 287.766 − 5 × 33.264 − 0.108 − 8 × 2.16 =
+104.06 um. Each bay is sized for one density at placement with the growth of
+1.21 times from synthesis to placement that release 1.0 saw, and none may
+exceed 60%. The centre bay loses the minima store with its halo
+(18.88 x 43.08 um), and the upper-right bay gains column D's open slot, from
+column C's halo to D's, 3,052 um² of rows. The check unit, whose results go
+east, belongs to the upper-right bay, which with it in the centre would be
+about 67% full. A bay is at least 14 um wide for its taps and 5.7 um for each
+pin face. Where two SRAM faces look at each other across a bay (the south
+SRAMs of A and B, the north SRAMs of D and E), the bay keeps release 1.0's
+15.39 um. At 14 um the second layout ended global routing 28 tracks over on 28
+gcell edges, most of them between those faces, and at 15.39 um it ends 2
+tracks over on 2 (run 030).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bay
+     - units
+     - cells at synthesis (um²)
+     - width (um)
+     - planned density at placement
+     - density at placement (run 030)
+   * - west
+     - stream input, cost
+     - 1,608
+     - 20.74
+     - 53.1%
+     - 41.1%
+   * - upper-left
+     - ``upper_left`` path
+     - 907
+     - 15.39
+     - 40.4%
+     - 48.7%
+   * - centre
+     - ``up`` and horizontal paths, sum and winners, minima store,
+       configuration
+     - 2,629
+     - 38.50
+     - 53.1%
+     - 50.1%
+   * - upper-right with D's slot
+     - ``upper_right`` path, check
+     - 2,035
+     - 15.39
+     - 42.7%
+     - 48.4%
+   * - east
+     - output registers
+     - 10
+     - 14.04
+     - 0.5%
+     - 13.0%
+
+The planned density is the units' synthesized area times 1.21 over the bay's
+rows. The density at placement is read by ``flow/bay_report.py`` from the
+placed DEF, with taps, end caps, repair and port buffers, over the rows from a
+bay's west edge to the next bay's, the halos and the stack-gap rows of the
+column between included. The placer did not keep the sum and winner unit in
+the centre bay: 95% of its cells stand in the upper-right bay beside the check
+unit, which takes the winners, and the upper-right unit. An inclusive region
+over the centre bay for that unit alone (a trial on the first layout) was
+taken by global placement as a fence that kept every other cell out, so that
+the rest of the centre bay's units went to the other bays and global routing
+overflowed on 13,127 gcell edges. The unit is left to the placer, and the
+results of the ``up``, upper-left and horizontal units cross columns C and D
+to it, which their slack allows (below).
+
+Crossings
+~~~~~~~~~
+
+``flow/column_crossings.tcl`` times the worst path of each unit-to-unit
+connection at SS in the functional mode, on the placed DEF with the flow's
+wire estimate and on the routed DEF with the flow's extraction, and splits it
+into wire and cell delay. The group bus from the cost unit crosses columns A
+and B, and C and D to the upper-right unit, on M6 with repeaters in the bays
+between. The paths end in the same pipeline stages as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - connection, columns crossed
+     - slack at placement (ps)
+     - slack routed (ps)
+     - wire delay routed (ps)
+     - span (um)
+   * - cost to ``upper_left``, A
+     - +368.2
+     - +387.4
+     - 11.9
+     - 106.6
+   * - cost to ``up``, A and B
+     - +368.0
+     - +385.9
+     - 12.1
+     - 109.6
+   * - cost to ``upper_right``, A to D
+     - +336.1
+     - +335.6
+     - 21.9
+     - 211.1
+   * - ``upper_left`` results to the sum, B to D
+     - +311.9
+     - +241.9
+     - 36.8
+     - 125.6
+   * - ``up`` results to the sum, C and D
+     - +165.3
+     - +186.6
+     - 11.4
+     - 63.0
+   * - horizontal results to the sum, C and D
+     - +170.2
+     - +193.2
+     - 8.5
+     - 52.0
+   * - ``upper_right`` results to the sum
+     - +429.1
+     - +354.9
+     - 15.4
+     - 33.5
+   * - winners to the check unit
+     - +177.4
+     - +177.5
+     - 6.4
+     - 4.3
+   * - check unit to the ``res_`` registers, E
+     - +572.5
+     - +571.2
+     - 6.3
+     - 5.9
+
+``flow/column_metal.py`` reads the routed DEF's signal wire over each column
+against the tracks there. Over the macros M1 to M4 are blocked, so the
+crossings take M5 to M7. M6, the horizontal layer of the crossings, is the
+fullest over column C, which the results to the sum cross.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - M6 signal wire (um)
+     - M6 tracks used
+     - M6 tracks under supply straps
+     - nets on M6
+   * - A
+     - 14,519
+     - 15.8%
+     - 21.5%
+     - 548
+   * - B
+     - 12,507
+     - 13.6%
+     - 21.5%
+     - 383
+   * - C
+     - 22,951
+     - 25.0%
+     - 21.5%
+     - 781
+   * - D
+     - 8,195
+     - 8.9%
+     - 21.5%
+     - 1,045
+   * - E
+     - 9,482
+     - 10.3%
+     - 21.5%
+     - 387
+
+Column D's slot has rows, so its count holds local nets as well.
+
+Pins
+~~~~
+
+The west and east edges are as long as release 1.1's, so the 82 ``px_`` and
+16 ``res_`` pins keep their layers, order and positions. The north pins keep
+their order and groups. ``flow/compact_pins.py`` writes ``compact/pins.csv``
+from ``flow/pins.csv``: the group from ``hresetn`` to ``scan_en`` keeps its
+0.48 um spacing and moves 32.7 um west, so that ``clk`` stands at
+x = 146.028 um, the M5 track nearest the middle of the 292.086 um edge and
+above the centre bay (113.45 to 151.96 um). The scan pins on either side are
+spread evenly between the die's corners and the group, with release 1.1's
+distances to both.
+
+Congestion
+~~~~~~~~~~
+
+Global routing uses M2 to M7 at 21.2%, 32.1%, 27.8%, 11.3%, 20.8% and 15.3% of
+their tracks after the grid's blockages, against 14.8%, 20.9%, 23.6%, 6.9%,
+14.0% and 9.9% for the fast grade's second release, which has the same grid.
+After the repair at global route two gcell edges end 1 track over the reduced
+capacity each, with free tracks left, on M6 at (187.0, 76.4) um over column C
+and on M7 at (233.1, 111.7) um in the upper-right bay. The fullest gcells lie
+at (153.9, 59.3) um on column C's south pin face, at 122% of what detailed
+routing can fill, with 3.6% of the die over 100%. Detailed routing leaves no
+marker (run 030).

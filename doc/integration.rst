@@ -326,3 +326,118 @@ than the shares above. A chip grid built to release 1.1's notes (1.10% at
 162.1 mW, which leaves 0.58% on ``VDD``. The first release dropped 2.83% and
 left the chip 0.17%, too little for such a grid. The SRAM views are typical
 only, so power and drop are estimates.
+
+Compact derivative
+------------------
+
+The compact derivative ``sgm_engine_compact`` is release 1.1 laid out again
+in a slot as high as release 1.1's and 18% narrower (:doc:`specification`,
+"Compact derivative"). Function, register map (``ID`` reads 0x5347_0101),
+constraints, clocks, port budgets, latency and the scan ports are release
+1.1's. ``make compact-handoff`` writes the views into
+``build/compact/handoff`` and ``make compact-views`` copies the small ones
+into ``views-compact/``, held there by the derivative's own ``rebuilt``
+check. The figures below are the sign-off's from run 030.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - compact derivative
+   * - outline
+     - 357.48 x 180.90 um, 64,668 um²
+     - 292.086 x 180.90 um, 52,838 um²
+   * - core
+     - 353.16 x 176.58 um at 2.16 um margins
+     - 287.766 x 176.58 um at 2.16 um margins
+   * - cells, placed and routed
+     - 60,450 (run 027)
+     - 59,119
+   * - Liberty arcs in each timing view
+     - 432
+     - 432
+   * - scan chains
+     - chains 0 to 15 of 877 to 880 flops on ``clk`` and chain 16 of 155
+       on ``hclk``
+     - the same counts and polarities, chain by chain
+   * - mean ``clk`` register arrival, SS / FF
+     - 239.8 / 148.4 ps
+     - 251.8 / 157.0 ps
+   * - mean ``hclk`` register arrival, SS / FF
+     - 64.6 / 37.8 ps
+     - 66.2 / 38.5 ps
+   * - port registers from the mean arrival
+     - within 17.9 ps
+     - within 13.8 ps
+
+The chip balances its ``clk`` and ``hclk`` trees to the derivative's mean
+register arrivals.
+
+Pins
+~~~~
+
+The west and east edges keep their length, so the 82 ``px_`` pins and the 16
+``res_`` pins stand on M4 at release 1.1's positions, and the warp block and
+the post-filter connect unchanged. The 126 north pins keep their order, layer
+(M5) and groups on the shorter edge. ``views-compact/sgm_engine_pins.csv``
+gives every pin, and the north pins move as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - north pins, west to east
+     - release 1.1, x (um)
+     - compact derivative, x (um)
+   * - ``scan_in[0]`` to ``scan_out[7]``, 16 pins
+     - 10.572 to 142.908, about 8.8 um apart
+     - 10.572 to 110.172, about 6.6 um apart
+   * - ``hresetn`` to ``ahb_hwdata[31]``
+     - 151.308 to 176.748, 0.48 um apart
+     - 118.572 to 144.012, 0.48 um apart
+   * - ``clk``
+     - 178.764
+     - 146.028
+   * - ``rst_n`` to ``scan_en``
+     - 180.780 to 199.020, 0.48 um apart
+     - 148.044 to 166.284, 0.48 um apart
+   * - ``scan_in[8]`` to ``scan_out[15]``, 16 pins
+     - 207.660 to 346.668, about 9.3 um apart
+     - 174.924 to 281.292, about 7.1 um apart
+
+Supply
+~~~~~~
+
+``VDD`` and ``VSS`` are pins on the M8 and M9 straps, 1.6 um wide and
+repeating every 21.6 um as in release 1.1. In R0, from the macro's origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - ``VSS`` first strap (um)
+     - ``VDD`` first strap (um)
+     - straps
+   * - M8
+     - horizontal
+     - y 3.36 to 4.96
+     - y 6.56 to 8.16
+     - 9 ``VSS``, 8 ``VDD``, x 2.16 to 289.926
+   * - M9
+     - vertical
+     - x 3.36 to 4.96
+     - x 6.56 to 8.16
+     - 14 of each, y 2.15 to 178.75; the last ``VSS`` at x 284.16, the last
+       ``VDD`` at x 287.36
+
+The macro's own static drop, fed at its M9 straps, is 0.91% (6.3 mV) on
+``VDD`` and 0.64% (4.5 mV) on ``VSS`` at TT with 6 mW for each
+``fakeram7_256x256`` and 1 mW for the ``fakeram_256x64`` on top of their
+Liberty power, at 128.5 mW (release 1.1: 1.90%, 13.3 mV, at 126.8 mW). The
+derivative draws about release 1.1's current from 18% less area, so a chip
+grid built to release 1.1's notes drops in proportion to the current density
+over the footprint, 1.10% × (128.5 / 126.8) × (64,668 / 52,838) = 1.36%
+(9.6 mV). The sum on the worse rail is 2.27%, and the chip's grid may drop no
+more than 2.09% (14.7 mV) on ``VDD`` and 2.36% (16.5 mV) on ``VSS``. The SRAM
+views are typical only, so power and drop are estimates.

@@ -631,3 +631,76 @@ The grid's cost stays inside the budget of 14 ps of sign-off setup and 18 ps
 of the loop: setup fell by 13.1 ps and the loop by 13.7 ps. The loop's cells
 were not swapped, and repair keeps threshold voltages from the clock tree on as
 in the first release.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative, ``sgm_engine_compact``, is release 1.1 for a slot as
+high as release 1.1's and at most 293.0 um wide. Function, register map
+(``ID`` reads 0x5347_0101), ports, constraints, clocks, port budgets and
+latency are release 1.1's, and it has no RTL patch of its own. ``make
+compact`` applies ``eco/id_register.patch`` to a copy of the sources in
+``build/compact/src``, synthesizes the copy from scratch against
+``constraints/sgm_engine.sdc`` and lays it out in ``build/compact`` with
+release 1.0's flow scripts. Its own settings are the outline, columns and bays
+of ``flow/floorplan_compact.tcl``, the north pin table ``compact/pins.csv``
+and the fast grade's second supply grid (:doc:`floorplan`, section "Compact
+derivative"). The die is 292.086 x 180.90 um (52,838 um²) at 65.00% at the
+floorplan, in five macro columns. Its configuration
+``signoff/sgm_engine_compact.toml`` includes the locked limits, which hold
+the die at 180.90 um high, at most 293.0 um wide and at most 53,000 um², and
+the block's drop on the worse rail plus the chip grid's part at the block's
+current density, ``ir_drop_pct + 1.10 * (power_mw / 126.8) * (64668 /
+die_area_um2)``, at most 3.0.
+
+The derivative draws about release 1.1's current from 18% less area, so a
+chip grid built to release 1.1's notes drops about 1.36% under it, and the
+block may drop about 1.64%. Release 1.1's grid drops 1.90% at 126.8 mW, which
+would leave the sum at about 3.3%, so the derivative takes the fast grade's
+second grid, M5 at 2.7 um and M6 under every M8 strap and three times
+between, with M7, M8 and M9 as in release 1.1. It drops 0.91% on ``VDD``.
+
+Every crossing of a macro column fits the pipeline stages of release 1.1: the
+group bus crosses columns A and B to the upper-left and ``up`` units with
++386 ps, and columns A to D to the upper-right unit with +336 ps, and the path
+results reach the sum unit across columns C and D with at least +187 ps. The
+sum unit stands in the upper-right bay with the check unit, where the placer
+put it. The worst paths of the derivative are the smoothing adders of the
+path units, inside their bays, as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (runs 016 and 027)
+     - compact derivative (run 030)
+   * - die
+     - 357.48 x 180.90 um
+     - 292.086 x 180.90 um
+   * - setup at SS, sign-off / flow under the aim
+     - +108.0 / +26.2 ps
+     - +110.5 / +14.2 ps
+   * - horizontal loop at SS, sign-off / flow under the aim
+     - +109.7 / +30.8 ps
+     - +125.8 / +42.9 ps
+   * - hold at FF / SS, sign-off
+     - +10.0 / +28.8 ps
+     - +6.1 / +12.9 ps
+   * - ``px_`` inputs, ``res_`` outputs, into the SRAMs at SS
+     - +141.7, +211.7, +217.0 ps
+     - +207.0, +218.7, +237.9 ps
+   * - SRAM read capture at SS (estimate)
+     - +399.5 ps
+     - +374.2 ps
+   * - power; static drop ``VDD`` / ``VSS``
+     - 126.8 mW; 1.90% / 1.72%
+     - 128.5 mW; 0.91% / 0.64%
+   * - drop with the chip's part
+     - 3.00% by the chip's budget
+     - 2.27%
+   * - cells routed, SLVT share
+     - 60,450, 14.8%
+     - 59,119, 22.2%
+   * - global route, tracks over after its repair
+     - none
+     - 2 on 2 gcell edges

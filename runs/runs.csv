@@ -27,3 +27,7 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 025,fast_grid_fault,ddf15b3-dirty,run 024's final DEF with M5 straps over the centre bay thinned (scratch copy); sign-off grid and ir only,,,,,,,,,
 026,fast_grid_signoff,f221088,fast grade second release: make fast-views and the grade's whole sign-off with --record; faults refused the goals fault,-21.2,-1532.7,+2.3,1,0,10565.2,65865,58.38,-4.6
 027,clean_release_signoff,30e5aa6,make signoff with --release from a clean checkout: releases 1.0 and 1.1 and the fast grade's second release (grade's figures),-21.2,-1532.7,+2.3,1,0,10565.2,65865,58.38,-4.6
+028,compact_first_layout,37ee635,compact derivative first layout at 65%; sign-off stopped on taps and wells of the stack-gap rows,0.0,0.0,+5.1,12,0,10049.2,62292,70.63,+25.6
+029,compact_gap_rows,f82de09,compact derivative with the stack-gap rows cut before tapcell; sign-off stopped after ir (global route over its bound),0.0,0.0,+5.1,28,0,10085.0,62132,70.70,+18.4
+030,compact_signoff,cc68d7e,compact derivative with 15.39 um facing bays: whole sign-off with --record; faults missed (fault too weak),0.0,0.0,+0.2,2,0,9818.5,59119,70.17,+42.9
+031,compact_fault,cc051cc,run 030's final DEF with the upper-right bay's M5 straps thinned (scratch copies); sign-off ir and faults only,,,,,,,,,

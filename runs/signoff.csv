@@ -18,6 +18,26 @@ sgm_engine,synth_cells,44410
 sgm_engine,throughput_mpixel_s,198.012
 sgm_engine,timed_endpoints,61850
 sgm_engine,wire_length_um,567131
+sgm_engine_compact,bench_cycles,62009
+sgm_engine_compact,bench_cycles_per_pixel,6
+sgm_engine_compact,bench_latency_cycles,420
+sgm_engine_compact,bench_latency_spread_cycles,0
+sgm_engine_compact,bench_result_gap_cycles,6
+sgm_engine_compact,cell_area_um2,9615.58
+sgm_engine_compact,core_area_um2,50813.7
+sgm_engine_compact,die_area_um2,52838.4
+sgm_engine_compact,excepted_endpoints,984
+sgm_engine_compact,exceptions,10
+sgm_engine_compact,hold_slack_ns,0.00608
+sgm_engine_compact,ir_drop_with_chip_pct,2.27051
+sgm_engine_compact,max_delays_ns,24.1834
+sgm_engine_compact,period_ns,0.8417
+sgm_engine_compact,power_mw,128.544
+sgm_engine_compact,setup_slack_ns,0.11053
+sgm_engine_compact,synth_cells,44355
+sgm_engine_compact,throughput_mpixel_s,198.012
+sgm_engine_compact,timed_endpoints,61854
+sgm_engine_compact,wire_length_um,612315
 sgm_engine_eco,bench_cycles,62009
 sgm_engine_eco,bench_cycles_per_pixel,6
 sgm_engine_eco,bench_latency_cycles,420

@@ -13,7 +13,10 @@ layout. The fast grade is release 1.1 laid out again from synthesis for a
 1.485 GHz clock (247.5 Mpixel/s) in the same outline, with the same pins,
 function, register map and latency. Its second release changes the supply
 grid on M5 and M6 so that the chip keeps its share of the IR drop at the
-grade's current.
+grade's current. The compact derivative, `sgm_engine_compact`, is release 1.1
+laid out again from synthesis in a slot as high and 18% narrower
+(292.086 x 180.90 um at 65%), with five macro columns and its own north pin
+table.
 
 ![layout](runs/layout.png)
 
@@ -27,6 +30,40 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 [doc/release.rst](doc/release.rst).
 
 ## Targets and results
+
+### Compact derivative
+
+The figures are those of the compact derivative from run 030
+(`runs/030_compact_signoff.rst`): the derivative's whole sign-off,
+`signoff run signoff/sgm_engine_compact.toml --record`, on the working build of
+commit cc68d7e, in which 29 checks passed and `faults` missed on a fault that
+was too weak, and the project's checks on the same build. Run 031 sized the
+fault again and saw it caught. The limits are
+`signoff/sgm_engine_compact.limits.toml`, those of release 1.1 with goals on
+the slot and on the block's drop plus the chip grid's part at the block's
+current density.
+
+| target | specification | measured | source |
+| --- | --- | --- | --- |
+| compute clock | 841.7 ps (1.188 GHz) at SS with OCV | setup slack +110.5 ps at SS (`u_up` smoothing adders; release 1.1 +108.0 ps), +14.2 ps in the flow under the router's aim | run 030, sign-off |
+| hold | at SS and FF | +6.1 ps at FF, +12.9 ps at SS | run 030, sign-off |
+| horizontal loop | slack at SS on the sign-off's extraction | +125.8 ps (+42.9 ps in the flow under the aim; release 1.1 +109.7 / +30.8 ps) | run 030, `make compact-targets` |
+| other groups at SS | reported | `px_` +207.0 ps, `res_` +218.7 ps, into the SRAMs +237.9 ps, SRAM read +374.2 ps (estimate) | run 030, `make compact-paths` |
+| slot | 180.90 um high, at most 293.0 um wide and 53,000 um² | 292.086 x 180.90 um, 52,838 um² | run 030, sign-off goals |
+| utilization | 65% within 1.5 points at the floorplan | 65.00% at the floorplan, 68.44% placed, 70.17% routed | run 030, `make compact-flow-check` |
+| bays | at most 60% full at placement | planned 40.4% to 53.1%, placed 41.1% to 50.1% | run 030, `make compact-crossings` |
+| static IR drop | at most 3% per rail | 0.91% (6.3 mV) on `VDD`, 0.64% (4.5 mV) on `VSS` (estimates) | run 030, sign-off |
+| drop with the chip's share | `ir_drop_pct + 1.10 * (power_mw / 126.8) * (64668 / die_area_um2)` at most 3.0 | 2.27% | run 030, sign-off goals |
+| power | on the sustained workload | 128.5 mW at TT (estimate) | run 030, sign-off |
+| throughput, latency | at least 166 Mpixel/s, 420 cycles | 198.0 Mpixel/s, 420 cycles, spread 0, longest gap 6 cycles | run 030, sign-off |
+| SLVT | at most 32% of cells | 22.2% | run 030, `make compact-targets` |
+| port registers | within 30 ps of the mean arrival | 13.8 ps at SS, 11.6 ps at FF | run 030, `make compact-targets` |
+| pins | `px_` and `res_` as release 1.1, north pins in order with `clk` over the centre bay | `compact/pins.csv`, equal to the final DEF; `clk` at x = 146.028 um | run 030, hand-off pin check |
+| cells | about 52,000 as placed | 50,689 placed before the tree, 59,119 routed (taps aside) | run 030 |
+| routing, DRC, LVS | global route no worse than 5 tracks on 4 gcell edges | 2 tracks over on 2 gcell edges, 0 router markers, DRC and LVS pass | run 030 |
+| faults | at least one of the derivative's, caught | the upper-right bay's M5 straps thinned to one pair in six, caught by `ir` (3.95% / 4.42%) | run 031, sign-off `faults` |
+| hand-off views | equal to the ones built | 7 of 7 in `views-compact/` | run 030, sign-off `rebuilt` |
+| scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, the chain table of release 1.1 | run 030, `make compact-netlist-checks` |
 
 ### Fast grade, second release
 
@@ -121,6 +158,17 @@ counts. The bench figures are the sign-off's own.
 
 ## Status
 
+The **compact derivative** passes every check of its sign-off on the layout
+of run 030, and its fault is caught (run 031). It is **not yet signed off**:
+that needs one `make signoff` from a clean checkout that signs off all four
+levels, which has not run on it yet. Its floorplan (five columns, bays sized
+for one density at placement, the check and sum units east of columns C and
+D, the facing bays at 15.39 um, the stack-gap rows cut before tapcell) is
+derived in [doc/floorplan.rst](doc/floorplan.rst), "Compact derivative", from
+runs 028 to 030. Releases 1.0, 1.1 and the fast grade's second release rebuilt
+to the final DEFs of run 027 from commit 37ee635, whose flow changes touch
+only the derivative.
+
 The **fast grade's second release** is **signed off** and released as commit
 30e5aa6. Run 027 (`runs/027_clean_release_signoff.rst`), one `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit in 1 h 49 min,
@@ -196,6 +244,17 @@ byte lanes of a narrow read of `ID`, never asserts `hresetn` during a data
 phase at 0x01C, and reads `ID` in the first cycle after `hresetn` only
 because of the reset lengths of its cases.
 
+For the compact derivative, the sum and winner unit stands in the
+upper-right bay with the check unit rather than in the centre bay as the plan
+has it, because global placement takes a region for it as a fence for every
+other cell (run 028); the results of three path units cross columns C and D
+to it with at least +187 ps. The sign-off takes no fault on `goals`, so no
+fault shows the slot or the drop with the chip's share failing alone. Global
+route still ends 2 tracks over on 2 gcell edges, where none is the aim, and
+3.6% of the die lies over 100% of what detailed routing fills. The drop walk
+by layer is given for `VDD` only, since the `VSS` walk passes through an SRAM's
+M4 bars and overstates the drop.
+
 For the fast grade, the ten-cycle minimum of `rst_n` rests on the timing
 argument of [doc/crossings.rst](doc/crossings.rst), since the bench has no
 crossing delay. The sign-off takes no fault on `goals`, so no fault shows the
@@ -219,7 +278,8 @@ The test command, which CI runs on every landing, is
 
 It runs the model's tests, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants`, the ECO's `lock`, `design` and `bench` on the
-patched sources of release 1.1, the fast grade's `lock` and `design`, the
+patched sources of release 1.1, the fast grade's and the compact
+derivative's `lock` and `design`, the
 flow through placement with the
 floorplan check, the equivalence check of the synthesized netlist and the
 early sign-off of the placed layout. Every other check of the ECO, coverage
@@ -244,7 +304,14 @@ checks on the grade (`fast-flow-check`, `fast-netlist-checks`,
 `fast-targets`, which times the worst paths on the grade's sign-off
 extraction), and fails if any of the three sign-offs fails. `make fast`
 builds the grade in `build/fast`, `make fast-handoff` its views and `make
-fast-views` copies the small ones into `views-fast/`. Build output goes to
+fast-views` copies the small ones into `views-fast/`. After the grade, `make
+signoff` runs `make compact-gds compact-handoff`, the compact derivative's
+whole sign-off and the project's checks on it (`compact-flow-check`,
+`compact-flow-check-test`, `compact-netlist-checks`, `compact-targets`), and
+fails if any of the four sign-offs fails. `make compact` builds the
+derivative in `build/compact`, `make compact-views` copies its small views
+into `views-compact/`, and `make compact-crossings` writes its bay densities,
+column crossings and metal over each column. Build output goes to
 `build/`, and make redoes a step only when the content of its inputs or
 settings changes, so a kept `build/` serves a fresh checkout of the same
 sources.
@@ -263,11 +330,13 @@ and the step that each runs. The ASAP7 platform is read from
 | `constraints/` | the SDC of both modes, and the fast grade's, which reads it |
 | `flow/` | layout scripts by stage, checks of the layout and targets |
 | `tools/` | synthesis script and make includes that call the tools |
-| `signoff/` | sign-off configurations of releases 1.0 and 1.1 and of the fast grade, and the locked limits |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1, of the fast grade and of the compact derivative, and the locked limits |
 | `views/` | committed hand-off views of release 1.0: LEF, Liberty at SS and FF, SDC of both modes, pin order, scan chains |
 | `views-1.1/` | the same views of release 1.1 |
 | `views-fast/` | the same views of the fast grade |
+| `views-compact/` | the same views of the compact derivative |
 | `fast/` | the fast grade's design file |
+| `compact/` | the compact derivative's design file and north pin table |
 | `eco/` | release 1.1: the patch of RTL, model, bench and cases, the ECO script, its design file and picture script |
 | `runs/` | table and records of the layout runs, sign-off excerpts |
 | `doc/` | specification and reference documents |
