@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 if {$grade in {fast compact}} {
     # the fast grade's current enters at the crossings of the M7 and M8 straps, which stay where release 1.1 has
     # them; M6 runs under every M8 strap of its own net and three times between, so that each crossing feeds an M6
-    # strap directly, and M5 at half the base's pitch halves each rail's run between feeds (doc/floorplan.rst)
+    # strap directly, and M5 at half the base's pitch halves each rail's run between feeds (doc/floorplan.rst); the
+    # compact derivative draws release 1.1's current from 18% less area and takes the same grid
     set m8_first_vss 2.0
     set m8_vdd_above_vss 3.2
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {1.35 - 0.12}] -pitch 2.7 -offset 0.3
