@@ -871,6 +871,78 @@ above the centre bay (113.45 to 151.96 um). The scan pins on either side are
 spread evenly between the die's corners and the group, with release 1.1's
 distances to both.
 
+Power grid
+~~~~~~~~~~
+
+The derivative draws 128.5 mW (run 030), 184 mA from 0.7 V: 89.1 mW in the
+SRAMs through their M4 bars and 39.4 mW in the rows. That is 2.43 mW per
+1,000 um² against release 1.1's 1.96 and the fast grade's 2.50. M8 and M9
+keep release 1.1's straps, 1.6 um at 21.6 um, so the current enters the lower
+grid on the same 21.6 um lattice, 14 M9 straps of each net wide instead of
+17, and each lattice cell of 467 um² draws 1.6 mA on average (fast grade:
+1.7 mA).
+
+The locked goal leaves the block 3.0% − 1.36% = 1.64% (11.5 mV) on the worse
+rail. Release 1.1's grid drops 1.90% at 1.96 mW per 1,000 um², and a drop in
+proportion to the current density puts it near 2.4% here, for a sum of about
+3.7%. The fast grade's second grid (M5 0.12 um at 2.7 um, M6 0.576 um at
+5.4 um under and between the M8 straps, M7 as release 1.1's) dropped 7.1 mV
+at 1.7 mA a lattice cell, which scales to about 6.8 mV (0.97%) here. The
+derivative takes that grid unchanged, and drops 6.34 mV (0.91%) on ``VDD``
+and 4.48 mV (0.64%) on ``VSS``, which with the chip's part sums to 2.27%. A
+grid with release 1.1's M5 pitch would give back about 7% of the M3 tracks
+that the denser via stacks take, at the cost of most of the goal's margin,
+since the rails' part grows with the square of the pitch, so the dense M5
+stays. The derivative was not laid out with it.
+
+The drop by layer below follows the branch of largest current from the worst
+cell to its M9 feed (``flow/ir_layers.py`` on the sign-off's ``ir/`` maps, run
+030). The worst ``VDD`` cell, ``clkbuf_leaf_165_clk``, stands on the north
+edge of the upper-right bay at (226.2, 176.9) um, above the last M6 strap, so
+M5 carries its current further than in the fast grade. The ``VSS`` walk from
+the worst cell in D's slot passes through an SRAM's M4 bars and overstates the
+drop (8.69 mV walked for 4.48 mV), so it is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - fast grade, second release, ``VDD`` (mV)
+     - compact derivative, ``VDD`` (mV)
+   * - M1 and M2 rails
+     - 0.89
+     - 1.09
+   * - M2 to M5 via stack
+     - 0.82
+     - 0.33
+   * - M5 strap
+     - 0.00
+     - 1.40
+   * - M5 to M6 vias
+     - 0.04
+     - 0.01
+   * - M6 strap
+     - 1.30
+     - 0.27
+   * - M6 to M7 vias
+     - 0.05
+     - 0.05
+   * - M7 strap
+     - 2.57
+     - 1.79
+   * - M8 and the vias from M7 up
+     - 1.47
+     - 1.47
+   * - walk
+     - 7.13
+     - 6.40
+   * - sign-off, worst cell
+     - 7.10
+     - 6.34
+
+``runs/compact_ir_vdd.png`` draws the ``VDD`` drop of release 1.1 and of the
+derivative on one scale.
+
 Congestion
 ~~~~~~~~~~
 

@@ -663,7 +663,7 @@ between, with M7, M8 and M9 as in release 1.1. It drops 0.91% on ``VDD``.
 Every crossing of a macro column fits the pipeline stages of release 1.1: the
 group bus crosses columns A and B to the upper-left and ``up`` units with
 +386 ps, and columns A to D to the upper-right unit with +336 ps, and the path
-results reach the sum unit across columns C and D with at least +187 ps. The
+results reach the sum unit across columns C and D with at least +186.6 ps. The
 sum unit stands in the upper-right bay with the check unit, where the placer
 put it. The worst paths of the derivative are the smoothing adders of the
 path units, inside their bays, as in release 1.1.

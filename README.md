@@ -248,7 +248,7 @@ For the compact derivative, the sum and winner unit stands in the
 upper-right bay with the check unit rather than in the centre bay as the plan
 has it, because global placement takes a region for it as a fence for every
 other cell (run 028); the results of three path units cross columns C and D
-to it with at least +187 ps. The sign-off takes no fault on `goals`, so no
+to it with at least +186.6 ps. The sign-off takes no fault on `goals`, so no
 fault shows the slot or the drop with the chip's share failing alone. Global
 route still ends 2 tracks over on 2 gcell edges, where none is the aim, and
 3.6% of the die lies over 100% of what detailed routing fills. The drop walk
