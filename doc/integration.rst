@@ -441,3 +441,16 @@ over the footprint, 1.10% × (128.5 / 126.8) × (64,668 / 52,838) = 1.36%
 (9.6 mV). The sum on the worse rail is 2.27%, and the chip's grid may drop no
 more than 2.09% (14.7 mV) on ``VDD`` and 2.36% (16.5 mV) on ``VSS``. The SRAM
 views are typical only, so power and drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - release 1.1: block, chip's part, sum
+     - compact derivative: block, chip's part, sum
+   * - ``VDD``
+     - 1.90% (13.3 mV), 1.10% (7.7 mV), 3.00% (21.0 mV)
+     - 0.91% (6.3 mV), 1.36% (9.6 mV), 2.27% (15.9 mV)
+   * - ``VSS``
+     - 1.72% (12.0 mV), 1.10% (7.7 mV), 2.82% (19.7 mV)
+     - 0.64% (4.5 mV), 1.36% (9.6 mV), 2.00% (14.0 mV)
