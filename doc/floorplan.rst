@@ -818,7 +818,9 @@ between. The paths end in the same pipeline stages as in release 1.1.
      - 5.9
 
 ``flow/column_metal.py`` reads the routed DEF's signal wire over each column
-against the tracks there. Over the macros M1 to M4 are blocked, so the
+against the tracks there. It reads detailed routing's wires, since global
+routing's own use by column is not written out, and its figures are those of
+run 030. Over the macros M1 to M4 are blocked, so the
 crossings take M5 to M7. M6, the horizontal layer of the crossings, is the
 fullest over column C, which the results to the sum cross.
 

@@ -50,4 +50,13 @@ were few.
      - 12 on 12 gcell edges
      - 28 on 28 gcell edges
 
+``flow/column_crossings.tcl`` read this layout's crossings on the routed DEF
+with the flow's extraction: the group bus to the upper-left, ``up`` and
+upper-right units at +390.2, +381.7 and +350.4 ps, the results of the ``up``,
+horizontal and upper-left units into the sum unit at +130.6, +139.0 and
++247.4 ps, and the winners into the check unit at +156.6 ps, with 3.8 to
+39.1 ps of wire delay on each worst path. ``flow/column_metal.py`` read M6
+signal wire over 10.3%, 12.1%, 18.1%, 7.1% and 16.6% of the tracks over
+columns A to E, with 21.5% under the straps.
+
 Run 030 gives the two bays with facing pin faces release 1.0's 15.39 um.
