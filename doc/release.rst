@@ -4,6 +4,67 @@ Releases
 Each release is named by its commit, since the repository keeps no tags.
 The latest release comes first.
 
+Compact derivative of release 1.1
+---------------------------------
+
+The compact derivative ``sgm_engine_compact`` is release 1.1 laid out again
+from synthesis in a die of 292.086 x 180.90 um (52,838 um²) at 65% starting
+utilization, with five macro columns and its own north pin table, for a slot
+as high as release 1.1's and at most 293.0 um wide. Function, register map,
+constraints, clocks, port budgets and latency are release 1.1's. The release
+commit is dfee183. Run 032, one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of that commit, rebuilt and signed off release 1.0, the ECO of
+release 1.1, the fast grade's second release and the derivative, each with
+``--release`` and nothing open, and the project's checks passed on all four.
+The final DEFs of releases 1.0, 1.1 and the fast grade equal those of run
+027, and the derivative's equals that of run 030 (run 032 gives the
+checksums).
+
+Contents
+~~~~~~~~
+
+``flow/floorplan_compact.tcl`` holds the derivative's outline, columns and
+bays, ``compact/pins.csv`` its pin table (written by ``flow/compact_pins.py``
+from ``flow/pins.csv``), and ``flow/power.tcl`` gives it the fast grade's
+second grid. ``signoff/sgm_engine_compact.toml`` includes the locked limits
+and holds the fault ``upper_right_bay_straps``. The views are in
+``views-compact/``. The settings are keyed to ``FLOW_GRADE=compact``, so
+releases 1.0, 1.1 and the fast grade rebuild to the final DEFs of run 027.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - compact derivative (runs 030 and 032)
+   * - die
+     - 180.90 um high, at most 293.0 um wide and 53,000 um²
+     - 292.086 x 180.90 um, 52,838 um²
+   * - setup slack at SS, hold slack at FF
+     - at least 0
+     - +110.5 ps, +6.1 ps
+   * - horizontal loop at SS, sign-off's extraction
+     - at least 0
+     - +125.8 ps
+   * - static drop ``VDD`` / ``VSS``
+     - at most 3%
+     - 0.91% / 0.64%
+   * - drop with the chip's share, worse rail
+     - at most 3.0%
+     - 2.27%
+   * - global route overflow, router markers
+     - at most 5 tracks on 4 gcell edges, none
+     - 2 tracks on 2 gcell edges, none
+   * - SLVT share, cells routed
+     - at most 32%
+     - 22.2%, 59,119
+   * - project fault
+     - caught
+     - 1 of 1 (runs 031 and 032)
+
 Fast grade of release 1.1, second release
 -----------------------------------------
 

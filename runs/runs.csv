@@ -31,3 +31,4 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 029,compact_gap_rows,f82de09,compact derivative with the stack-gap rows cut before tapcell; sign-off stopped after ir (global route over its bound),0.0,0.0,+5.1,28,0,10085.0,62132,70.70,+18.4
 030,compact_signoff,cc68d7e,compact derivative with 15.39 um facing bays: whole sign-off with --record; faults missed (fault too weak),0.0,0.0,+0.2,2,0,9818.5,59119,70.17,+42.9
 031,compact_fault,cc051cc,run 030's final DEF with the upper-right bay's M5 straps thinned (scratch copies); sign-off ir and faults only,,,,,,,,,
+032,clean_release_signoff,dfee183,make signoff with --release from a clean checkout: releases 1.0 and 1.1 the fast grade's second release and the compact derivative (derivative's figures),0.0,0.0,+0.2,2,0,9818.5,59119,70.17,+42.9

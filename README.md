@@ -38,7 +38,10 @@ The figures are those of the compact derivative from run 030
 `signoff run signoff/sgm_engine_compact.toml --record`, on the working build of
 commit cc68d7e, in which 29 checks passed and `faults` missed on a fault that
 was too weak, and the project's checks on the same build. Run 031 sized the
-fault again and saw it caught. The limits are
+fault again and saw it caught. Run 032 (`runs/032_clean_release_signoff.rst`),
+one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
+release commit dfee183, rebuilt the same final DEF and gave the same sign-off
+figures with the fault caught. The limits are
 `signoff/sgm_engine_compact.limits.toml`, those of release 1.1 with goals on
 the slot and on the block's drop plus the chip grid's part at the block's
 current density.
@@ -61,7 +64,7 @@ current density.
 | pins | `px_` and `res_` as release 1.1, north pins in order with `clk` over the centre bay | `compact/pins.csv`, equal to the final DEF; `clk` at x = 146.028 um | run 030, hand-off pin check |
 | cells | about 52,000 as placed | 50,689 placed before the tree, 59,119 routed (taps aside) | run 030 |
 | routing, DRC, LVS | global route no worse than 5 tracks on 4 gcell edges | 2 tracks over on 2 gcell edges, 0 router markers, DRC and LVS pass | run 030 |
-| faults | at least one of the derivative's, caught | the upper-right bay's M5 straps thinned to one pair in six, caught by `ir` (3.95% / 4.42%) | run 031, sign-off `faults` |
+| faults | at least one of the derivative's, caught | the upper-right bay's M5 straps thinned to one pair in six, caught by `ir` (3.95% / 4.42%) | runs 031 and 032, sign-off `faults` |
 | hand-off views | equal to the ones built | 7 of 7 in `views-compact/` | run 030, sign-off `rebuilt` |
 | scan shift, reset | every chain flushes, no unknown control output | pass, 17 chains, the chain table of release 1.1 | run 030, `make compact-netlist-checks` |
 
@@ -158,16 +161,19 @@ counts. The bench figures are the sign-off's own.
 
 ## Status
 
-The **compact derivative** passes every check of its sign-off on the layout
-of run 030, and its fault is caught (run 031). It is **not yet signed off**:
-that needs one `make signoff` from a clean checkout that signs off all four
-levels, which has not run on it yet. Its floorplan (five columns, bays sized
-for one density at placement, the check and sum units east of columns C and
-D, the facing bays at 15.39 um, the stack-gap rows cut before tapcell) is
-derived in [doc/floorplan.rst](doc/floorplan.rst), "Compact derivative", from
-runs 028 to 030. Releases 1.0, 1.1 and the fast grade's second release rebuilt
-to the final DEFs of run 027 from commit 37ee635, whose flow changes touch
-only the derivative.
+The **compact derivative** is **signed off** and released as commit dfee183.
+Run 032 (`runs/032_clean_release_signoff.rst`), one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit in 2 h 22 min,
+ended in SIGNOFF PASS with nothing open for release 1.0 (31 checks), for the
+ECO of release 1.1 (32), for the fast grade's second release (31) and for the
+derivative (31, record 22 of 22 and its fault among them), and the project's
+checks passed on all four. Releases 1.0, 1.1 and the fast grade rebuilt to
+the final DEFs of run 027, and the derivative to that of run 030. Its
+floorplan (five columns, bays sized for one density at placement, the check
+unit east of columns C and D, the facing bays at 15.39 um, the stack-gap rows
+cut before tapcell) is derived in [doc/floorplan.rst](doc/floorplan.rst),
+"Compact derivative", from runs 028 to 030, and its views are in
+`views-compact/`. The commits after dfee183 add only records and documents.
 
 The **fast grade's second release** is **signed off** and released as commit
 30e5aa6. Run 027 (`runs/027_clean_release_signoff.rst`), one `make signoff
@@ -185,8 +191,8 @@ limit, where the first release summed to 4.23% (runs 023 to 026,
 at SS fell from +34.0 to +20.9 ps and the horizontal loop from +78.0 to
 +64.3 ps on the sign-off's extraction, inside the grid's budget of at least
 +20 and +60 ps. The abstract, supply pins, pin table and chain table equal
-the first release's. The commits after 30e5aa6 add only records and
-documents.
+the first release's. The derivative's commits after 30e5aa6 leave the
+grade's layout as it was: run 032 rebuilt it to the same final DEF.
 
 The grade's **first release** is commit df1aede, **signed off** by run 022
 (`runs/022_clean_release_signoff.rst`), one `make signoff
