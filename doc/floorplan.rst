@@ -664,9 +664,8 @@ Six columns would leave about 70 um of bays, so the derivative has five.
      - 240.462
 
 C and D stand back to back, two sites apart. Every SRAM faces the bay of its
-path unit. Up SRAM 0 stands north in column B so that the centre bay has one
-pin face on each side at the north, and the up SRAMs 1 and 2 and the minima
-store share the south. The minima store stands against column B's halo with
+path unit. Up SRAM 0 stands north in column B, facing up SRAM 1 across the
+centre bay, and at the south the minima store faces up SRAM 2. The minima store stands against column B's halo with
 its pins east. Centred in the bay, as in release 1.0, it left two row pieces of
 9.7 um on either side, which tapcell drops, and column B's south SRAM turns its
 back to the centre bay.
@@ -690,8 +689,8 @@ The width left for bays is 287.766 − 5 × 33.264 − 0.108 − 8 × 2.16 =
 exceed 60%. The centre bay loses the minima store with its halo
 (18.88 x 43.08 um), and the upper-right bay gains column D's open slot, from
 column C's halo to D's, 3,052 um² of rows. The check unit, whose results go
-east, belongs to the upper-right bay, which with it in the centre would be
-about 67% full. A bay is at least 14 um wide for its taps and 5.7 um for each
+east, belongs to the upper-right bay, since the centre bay would be about 67%
+full with it. A bay is at least 14 um wide for its taps and 5.7 um for each
 pin face. Where two SRAM faces look at each other across a bay (the south
 SRAMs of A and B, the north SRAMs of D and E), the bay keeps release 1.0's
 15.39 um. At 14 um the second layout ended global routing 28 tracks over on 28

@@ -655,8 +655,9 @@ die_area_um2)``, at most 3.0.
 
 The derivative draws about release 1.1's current from 18% less area, so a
 chip grid built to release 1.1's notes drops about 1.36% under it, and the
-block may drop about 1.64%. Release 1.1's grid drops 1.90% at 126.8 mW, which
-would leave the sum at about 3.3%, so the derivative takes the fast grade's
+block may drop about 1.64%. Release 1.1's grid drops 1.90% at 126.8 mW over
+release 1.1's area, which would leave the sum over 3.3%, and nearer 3.7% at
+the derivative's current density, so the derivative takes the fast grade's
 second grid, M5 at 2.7 um and M6 under every M8 strap and three times
 between, with M7, M8 and M9 as in release 1.1. It drops 0.91% on ``VDD``.
 

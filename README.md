@@ -259,7 +259,11 @@ fault shows the slot or the drop with the chip's share failing alone. Global
 route still ends 2 tracks over on 2 gcell edges, where none is the aim, and
 3.6% of the die lies over 100% of what detailed routing fills. The drop walk
 by layer is given for `VDD` only, since the `VSS` walk passes through an SRAM's
-M4 bars and overstates the drop.
+M4 bars and overstates the drop. Hold at FF is +6.1 ps, against +10.0 ps in
+release 1.1, which leaves less for the chip's flat timing. The crossing
+figures of the floorplan document are timed on the flow's extraction, not the
+sign-off's. The first size of the grid fault (one M5 pair in four) was not
+caught, and the fault now keeps one pair in six (run 031).
 
 For the fast grade, the ten-cycle minimum of `rst_n` rests on the timing
 argument of [doc/crossings.rst](doc/crossings.rst), since the bench has no
