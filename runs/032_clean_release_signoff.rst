@@ -1,5 +1,5 @@
 032 clean sign-off of all four, with --release: the compact derivative
-=====================================================================
+======================================================================
 
 A fresh clone of commit dfee183 with an empty ``build/`` ran ``make signoff
 FLOW_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` once, with an empty
