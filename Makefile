@@ -17,6 +17,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/fast.mk
 include tools/compact.mk
+include tools/spare.mk
 
 # reference model and generated bench cases
 model-test:
@@ -40,7 +41,7 @@ early: $(FLOW_DIR)/place.def
 
 ci-flow: place flow-check flow-check-test equivalence early
 
-ci: model-test ci-signoff ci-eco ci-fast ci-compact ci-flow
+ci: model-test ci-signoff ci-eco ci-fast ci-compact ci-spare verdict-test spare-coverage-test ci-flow
 
 # targets that the sign-off command does not measure, and the check's own failure on a missed summary
 targets: $(FLOW_DIR)/final.odb
@@ -54,28 +55,31 @@ targets-test:
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks and the worst paths by group on
 # the sign-off's extraction; release 1.0 first, then the ECO of release 1.1 on its database, then the fast grade,
-# then the compact derivative
+# then the compact derivative, then release 1.2's spares on release 1.1's database
+# SIGNOFF OPEN exits 0, so each run's output is kept beside its folder and the verdict lines are read at the end
+signoff_run = signoff run $(1) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) > build/signoff/$(2).out; \
+  echo $$? > build/signoff/$(2).status; tail -n 60 build/signoff/$(2).out
+SIGNOFF_LEVELS := sgm_engine sgm_engine_eco sgm_engine_fast sgm_engine_compact sgm_engine_spare
+
 signoff: gds handoff
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine; \
-	  echo $$? > build/signoff/sgm_engine.status
-	$(MAKE) netlist-checks targets targets-test handoff-check-test paths-test
+	mkdir -p build/signoff
+	$(call signoff_run,$(SIGNOFF_CONFIG),sgm_engine)
+	$(MAKE) netlist-checks targets targets-test handoff-check-test paths-test verdict-test
 	$(MAKE) paths PATHS_SPEF=build/signoff/sgm_engine/parasitics/CORNER.spef
 	$(MAKE) eco eco-handoff
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine_eco; \
-	  echo $$? > build/signoff/sgm_engine_eco.status
+	$(call signoff_run,$(ECO_CONFIG),sgm_engine_eco)
 	$(MAKE) eco-netlist-checks eco-targets eco-paths
 	$(MAKE) fast-gds fast-handoff
-	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine_fast; \
-	  echo $$? > build/signoff/sgm_engine_fast.status
+	$(call signoff_run,$(FAST_CONFIG),sgm_engine_fast)
 	$(MAKE) fast-flow-check fast-netlist-checks fast-targets
 	$(MAKE) compact-gds compact-handoff
-	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/sgm_engine_compact; \
-	  echo $$? > build/signoff/sgm_engine_compact.status
+	$(call signoff_run,$(COMPACT_CONFIG),sgm_engine_compact)
 	$(MAKE) compact-flow-check compact-flow-check-test compact-netlist-checks compact-targets
-	test "$$(cat build/signoff/sgm_engine.status)" = 0
-	test "$$(cat build/signoff/sgm_engine_eco.status)" = 0
-	test "$$(cat build/signoff/sgm_engine_fast.status)" = 0
-	test "$$(cat build/signoff/sgm_engine_compact.status)" = 0
+	$(MAKE) spare spare-handoff spare-coverage-test
+	$(call signoff_run,$(SPARE_CONFIG),sgm_engine_spare)
+	$(MAKE) spare-netlist-checks spare-targets spare-paths
+	$(PYTHON) flow/verdict.py $(addprefix build/signoff/,$(addsuffix .out,$(SIGNOFF_LEVELS)))
+	for level in $(SIGNOFF_LEVELS); do test "$$(cat build/signoff/$$level.status)" = 0 || exit 1; done
 
 clean:
-	rm -rf build/sim build/flow build/eco build/fast build/compact build/signoff
+	rm -rf build/sim build/flow build/eco build/fast build/compact build/spare build/signoff
