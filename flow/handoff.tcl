@@ -175,13 +175,29 @@ for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} 
 close $summary
 close $order
 
+# spare flops (release 1.2) stand outside the chains with their scan input on a tie-low cell
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set scan_input [[$inst findITerm SI] getNet]
+    set driver ""
+    if {$scan_input ne "NULL"} {
+        foreach iterm [$scan_input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[[$iterm getInst] getMaster] getName]
+            }
+        }
+    }
+    if {[string match TIELO* $driver] && ![dict exists $on_chain [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
 if {$scan_flops != [dict size $on_chain]} {
     error "[dict size $on_chain] of the $scan_flops scan flops lie on the $chain chains"
 }
-puts "handoff: $chain scan chains hold all $scan_flops scan flops"
+puts "handoff: $chain scan chains hold all $scan_flops scan flops; $spare_flops flops with their scan input tied low stand outside"

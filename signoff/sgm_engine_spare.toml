@@ -134,10 +134,24 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the clock leaves that gain spare sinks, rerouted whole in the scratch database; no other net of 1.1 moves
+# the sign-off counts the 118 tie nets, new with the spares, among the rerouted nets; of release 1.1's nets only the
+# 52 clock leaves that gain spare sinks may change, each keeping its wires and gaining a branch
 [[goal]]
 figure = "nets_rerouted"
-max = 47
+max = 170
+
+[[goal]]
+figure = "release_1_1_nets_rerouted"
+value = "nets_rerouted - 118"
+max = 52
+
+# input B of the first NAND of every cluster left open by the spare stage; the copy is laid out again from release
+# 1.1's database
+[[fault]]
+patch = "tests/faults/spare_input_open.patch"
+build = "make spare-relayout FLOW_THREADS=4"
+needs = ["build/eco/eco.odb"]
+fails = "structure"
 
 # the small hand-off views of release 1.2, which make spare-views copies from its hand-off build
 [[rebuilt]]

@@ -321,6 +321,206 @@ proc nearest_leaf {clock x y} {
     return [list $best $distance]
 }
 
+# free sites
+# a spare goes only where no cell stands and no wire or via of release 1.1 lies on M1, since the router has put
+# M1 over empty sites and a cell there would short to it, and where at most one wire of 1.1 crosses on M2, so
+# that the router finds M2 tracks to reach its pins
+set m1 [[ord::get_db_tech] findLayer M1]
+set m2 [[ord::get_db_tech] findLayer M2]
+set m2_crossings {}
+set occupied {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set margin 36
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[$via getBottomLayer] ne $m1} {
+                continue
+            }
+        } elseif {[$shape getTechLayer] eq $m2} {
+            set box [$shape getBox]
+            set y [expr {([$box yMin] - [$core yMin]) / $row_height * $row_height + [$core yMin]}]
+            dict lappend m2_crossings $y [list [$box xMin] [$box xMax]]
+            continue
+        } elseif {[$shape getTechLayer] ne $m1} {
+            continue
+        }
+        set box [$shape getBox]
+        set y0 [expr {[$box yMin] - $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        for {set y [expr {($y0 - [$core yMin]) / $row_height * $row_height + [$core yMin]}]} {$y < $y1} {incr y $row_height} {
+            if {$y + $row_height > $y0} {
+                dict lappend occupied $y [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+            }
+        }
+    }
+}
+
+# stretches of each row under M2 wires: under two or more for cells without M2 of their own, under any for cells
+# with M2 shapes (scan flops, clock gates, XOR), which would short to them
+proc crowded {intervals least} {
+    global margin
+    set edges {}
+    foreach interval $intervals {
+        lappend edges [list [expr {[lindex $interval 0] - $margin}] 1] [list [expr {[lindex $interval 1] + $margin}] -1]
+    }
+    set found {}
+    set depth 0
+    foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge x step
+        set before $depth
+        incr depth $step
+        if {$before < $least && $depth >= $least} {
+            set start $x
+        } elseif {$before >= $least && $depth < $least} {
+            lappend found [list $start $x]
+        }
+    }
+    return $found
+}
+
+# free intervals of each row on the site grid, as {x0 x1} in database units
+proc free_intervals {taken x0 x1 site} {
+    set found {}
+    set free $x0
+    foreach interval [lsort -integer -index 0 $taken] {
+        lassign $interval start end
+        if {$end <= $free} {
+            continue
+        }
+        if {$start > $free} {
+            set left [expr {$x0 + (($free - $x0 + $site - 1) / $site) * $site}]
+            set right [expr {min($x1, $x0 + (($start - $x0) / $site) * $site)}]
+            if {$right > $left} {
+                lappend found [list $left $right]
+            }
+        }
+        set free [expr {max($free, $end)}]
+        if {$free >= $x1} {
+            return $found
+        }
+    }
+    set left [expr {$x0 + (($free - $x0 + $site - 1) / $site) * $site}]
+    if {$x1 > $left} {
+        lappend found [list $left $x1]
+    }
+    return $found
+}
+
+set gaps {loose {} strict {}}
+set row_orient {}
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    set x0 [lindex [$row getOrigin] 0]
+    set site [[$row getSite] getWidth]
+    set x1 [expr {$x0 + [$row getSiteCount] * $site}]
+    dict set row_orient $y [$row getOrient]
+    set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    set wires [expr {[dict exists $m2_crossings $y] ? [dict get $m2_crossings $y] : {}}]
+    foreach {kind least} {loose 2 strict 1} {
+        set free [free_intervals [concat $taken [crowded $wires $least]] $x0 $x1 $site]
+        if {[llength $free]} {
+            dict set gaps $kind $y [concat [expr {[dict exists $gaps $kind $y] ? [dict get $gaps $kind $y] : {}}] $free]
+        }
+    }
+}
+
+# masters with shapes of their own on M2
+proc has_m2 {master} {
+    foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] eq "M2"} {
+            return 1
+        }
+    }
+    foreach term [$master getMTerms] {
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# a placed cell's sites leave the free intervals of both kinds
+proc take_sites {y left right} {
+    global gaps
+    foreach kind {loose strict} {
+        if {![dict exists $gaps $kind $y]} {
+            continue
+        }
+        set kept {}
+        foreach gap [dict get $gaps $kind $y] {
+            lassign $gap start end
+            if {$end <= $left || $start >= $right} {
+                lappend kept $gap
+                continue
+            }
+            if {$start < $left} {
+                lappend kept [list $start $left]
+            }
+            if {$end > $right} {
+                lappend kept [list $right $end]
+            }
+        }
+        dict set gaps $kind $y $kept
+    }
+}
+
+# the free place nearest a point (database units)
+proc place_in_gap {cell x y} {
+    global gaps row_height row_orient
+    set master [$cell getMaster]
+    set kind [expr {[has_m2 $master] ? "strict" : "loose"}]
+    set width [$master getWidth]
+    set best ""
+    set cost 1e12
+    dict for {row_y row_gaps} [dict get $gaps $kind] {
+        set dy [expr {abs($row_y + $row_height / 2 - $y)}]
+        if {$dy >= $cost} {
+            continue
+        }
+        foreach gap $row_gaps {
+            lassign $gap left right
+            if {$right - $left >= $width} {
+                set at [expr {min(max($x - $width / 2, $left), $right - $width)}]
+                set at [expr {$left + (($at - $left) / 54) * 54}]
+                set distance [expr {abs($at + $width / 2 - $x) + $dy}]
+                if {$distance < $cost} {
+                    set cost $distance
+                    set best [list $row_y $at]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "spare: no free place for [$cell getName]"
+    }
+    lassign $best row_y at
+    take_sites $row_y $at [expr {$at + $width}]
+    $cell setOrient [dict get $row_orient $row_y]
+    $cell setLocation $at $row_y
+    $cell setPlacementStatus PLACED
+}
+
 # the cluster
 # inputs tied low: flops and clock gate (data, scan input and scan enable), inverters, buffer, NORs; tied high:
 # NANDs and the complex gates; the kit has no 2:1 multiplexer cell, so AO22 with a spare inverter on the select
@@ -364,7 +564,7 @@ foreach target $targets {
     }
     incr index
 
-    # ties first, then the cells in two rows about the centre
+    # ties first, then the cells, each in the free place nearest the centre
     set nets {}
     foreach {value master} {high TIEHIx1 low TIELOx1} {
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_$vt] ${name}_tie_$value]
@@ -386,20 +586,8 @@ foreach target $targets {
         lappend members $cell
         lappend added $cell
     }
-    set placed [concat [list [$block findInst ${name}_tie_high] [$block findInst ${name}_tie_low]] $members]
-    set offset 0.0
-    set row 0
-    foreach cell $placed {
-        set width [um [[$cell getMaster] getWidth]]
-        set cx [expr {round(($x - 4.0 + $offset) * $dbu)}]
-        set cy [expr {round(($y + ($row ? 0.0 : -0.27)) * $dbu)}]
-        $cell setLocation $cx $cy
-        $cell setPlacementStatus PLACED
-        set offset [expr {$offset + $width}]
-        if {$offset > 8.0} {
-            set offset 0.0
-            set row 1
-        }
+    foreach cell [concat [list [$block findInst ${name}_tie_high] [$block findInst ${name}_tie_low]] $members] {
+        place_in_gap $cell [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     }
     dict set clusters $name [list $region $x $y $label $clock $vt $members]
 }
@@ -409,21 +597,8 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# legalize the spares alone, every cell of release 1.1 locked in its place
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $instances_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-
 # clock pins: each flop and clock gate of a cluster on the nearest ungated leaf of the cluster's clock, measured
-# from the legalized cell
+# from the placed cell
 set connections [open $report_dir/spare.clock w]
 puts $connections "instance\tclock\tleaf\tdistance_um"
 dict for {name cluster} $clusters {

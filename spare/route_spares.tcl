@@ -18,6 +18,64 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+# branches
+# a leaf that gained spare sinks keeps its wiring: its spare clock pins and the leaf's sink nearest to them go on a
+# net of their own here, whose wiring is then added to the leaf's
+set branches {}
+dict for {name unused} $routed {
+    set net [$block findNet $name]
+    if {[string match spare_* $name]} {
+        continue
+    }
+    set spares {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match spare_* [[$iterm getInst] getName]]} {
+            lappend spares $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $spares]} {
+        error "spare: $name has no spare sink"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $spares {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set anchor ""
+    set distance 1e12
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $cx) + abs($y - $cy) < $distance} {
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            set anchor $iterm
+        }
+    }
+    set branch [odb::dbNet_create $block ${name}_spare_branch]
+    $branch setSigType CLOCK
+    foreach iterm [concat $spares [list $anchor]] {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    dict set branches $name [$branch getName]
+    dict unset routed $name
+    dict set routed [$branch getName] 1
+}
+set file [open $report_dir/spare.branches w]
+dict for {leaf branch} $branches {
+    puts $file "$leaf $branch"
+}
+close $file
+
 # held wires
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
@@ -29,9 +87,6 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {[dict exists $routed [$net getName]]} {
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
         continue
     }
     # nets without a wire (one pin) are held as well, or global routing would take them up
@@ -59,10 +114,9 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "spare: $held nets held as special wires ($boxes shapes), [dict size $routed] nets to route"
+puts "spare: $held nets held as special wires ($boxes shapes), [dict size $routed] nets to route, [dict size $branches] of them branches of leaves"
 
-# release 1.1's leaves use M1 to M5, and the ties are short, so the spare routing stays below V5 and leaves every
-# layer from V5 up unchanged
+# ties and branches are short, so the spare routing stays below V5 and leaves every layer from V5 up unchanged
 set_routing_layers -signal M2-M5
 global_route -verbose
 set_thread_count $threads
