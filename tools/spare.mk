@@ -17,7 +17,7 @@ spare: spare-layout spare-table spare-coverage
 ifneq ($(FLOW_DIR),$(SPARE_DIR))
 
 # place and tie the clusters and take their clocks, route those nets alone in a scratch database in which every
-# other wire is held, splice that wiring into the placed DEF, read it back, fill and stream out
+# other wire is held, encode that wiring into the placed database, fill and stream out
 define spare_layout_steps
 	mkdir -p $(SPARE_DIR)/logs $(SPARE_DIR)/reports
 	FLOW_DIR=$(SPARE_DIR) SPARE_BASE_DIR=$(ECO_DIR) SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
@@ -25,8 +25,8 @@ define spare_layout_steps
 	  || { tail -n 20 $(SPARE_DIR)/logs/place_spares.log; exit 1; }
 	FLOW_DIR=$(SPARE_DIR) laypnr -exit spare/route_spares.tcl > $(SPARE_DIR)/logs/route_spares.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/logs/route_spares.log; exit 1; }
-	$(PYTHON) spare/splice_def.py $(SPARE_DIR)/spare_placed.def $(SPARE_DIR)/spare_scratch.def \
-	  $(SPARE_DIR)/reports/spare.nets $(SPARE_DIR)/spare_routed.def
+	$(PYTHON) spare/route_paths.py $(SPARE_DIR)/spare_scratch.def $(SPARE_DIR)/reports/spare.nets \
+	  $(SPARE_DIR)/reports/spare.branches $(SPARE_DIR)/reports/spare.paths
 	FLOW_DIR=$(SPARE_DIR) laypnr -exit spare/finish_spares.tcl > $(SPARE_DIR)/logs/finish_spares.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/logs/finish_spares.log; exit 1; }
 	FLOW_DIR=$(SPARE_DIR) laypnr -exit flow/final.tcl > $(SPARE_DIR)/logs/final.log 2>&1 \
@@ -39,9 +39,8 @@ endef
 
 # the hand-off sub-makes check the final database and GDS by the base's rules, so the recipe writes the stamps of
 # those rules as well, dated as the files, to avoid a second fill stage there
-SPARE_SCRIPTS := spare/place_spares.tcl spare/route_spares.tcl spare/splice_def.py spare/finish_spares.tcl
-SPARE_LAYOUT_INPUTS = $(ECO_DIR)/eco.odb $(ECO_DIR)/final/sgm_engine.gds $(SPARE_SCRIPTS) flow/final.tcl \
-  flow/gds.py $(FLOW_CORNERS)
+SPARE_SCRIPTS := spare/place_spares.tcl spare/route_spares.tcl spare/route_paths.py spare/finish_spares.tcl
+SPARE_LAYOUT_INPUTS = $(ECO_DIR)/eco.odb $(SPARE_SCRIPTS) flow/final.tcl flow/gds.py $(FLOW_CORNERS)
 SPARE_LAYOUT_OUTPUTS := $(addprefix $(SPARE_DIR)/, eco.odb eco.def final.odb final.def final/sgm_engine.def \
   final/sgm_engine.v final/sgm_engine.gds)
 SPARE_FINAL_INPUTS = $(SPARE_DIR)/eco.odb flow/final.tcl $(FLOW_CORNERS)
@@ -52,6 +51,9 @@ define spare_base_stamps
 endef
 
 spare-layout: $(SPARE_DIR)/final/sgm_engine.gds $(SPARE_DIR)/images/final.png
+
+# release 1.1's database before fill comes with its layout
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/final/sgm_engine.gds ;
 
 $(SPARE_STAMP_DIR)/spare/layout.md5: $(SPARE_LAYOUT_INPUTS)
 $(SPARE_STAMP_DIR)/spare/layout.md5: private STAMP_VALUES = $(STAGE_STAMP_VALUES) SPARE_CLUSTERS=$(SPARE_CLUSTERS)
