@@ -41,7 +41,8 @@ early: $(FLOW_DIR)/place.def
 
 ci-flow: place flow-check flow-check-test equivalence early
 
-ci: model-test ci-signoff ci-eco ci-fast ci-compact ci-spare verdict-test spare-coverage-test ci-flow
+ci: model-test ci-signoff ci-eco ci-fast ci-compact ci-spare verdict-test spare-coverage-test spare-paths-compare-test \
+  ci-flow
 
 # targets that the sign-off command does not measure, and the check's own failure on a missed summary
 targets: $(FLOW_DIR)/final.odb
@@ -75,9 +76,10 @@ signoff: gds handoff
 	$(MAKE) compact-gds compact-handoff
 	$(call signoff_run,$(COMPACT_CONFIG),sgm_engine_compact)
 	$(MAKE) compact-flow-check compact-flow-check-test compact-netlist-checks compact-targets
-	$(MAKE) spare spare-handoff spare-coverage-test
+	$(MAKE) spare spare-handoff spare-coverage-test spare-paths-compare-test
 	$(call signoff_run,$(SPARE_CONFIG),sgm_engine_spare)
 	$(MAKE) spare-netlist-checks spare-targets spare-paths
+	$(MAKE) spare-paths-compare
 	$(PYTHON) flow/verdict.py $(addprefix build/signoff/,$(addsuffix .out,$(SIGNOFF_LEVELS)))
 	for level in $(SIGNOFF_LEVELS); do test "$$(cat build/signoff/$$level.status)" = 0 || exit 1; done
 

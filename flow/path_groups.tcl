@@ -131,6 +131,7 @@ proc report_group {group side args} {
 # groups of the session
 if {$mode eq "func" && $corner eq "SS"} {
     report_group all setup
+    report_group all hold
     report_group horizontal_loop setup -from $loop -to $loop
     report_group sram_read setup -from $macro_clocks -to $registers
     report_group sram_inputs setup -from $registers -to $macro_inputs

@@ -134,6 +134,23 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# release 1.1's timing and power stand: setup and hold within 2 ps of its sign-off (0.10804 and 0.01002 ns) and
+# power within 1% of its 126.82 mW
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10604
+max = 0.11004
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.00802
+max = 0.01202
+
+[[goal]]
+figure = "power_mw"
+min = 125.55
+max = 128.09
+
 # the sign-off counts the 118 tie nets, new with the spares, among the rerouted nets; of release 1.1's nets only the
 # 52 clock leaves that gain spare sinks may change, each keeping its wires and gaining a branch
 [[goal]]

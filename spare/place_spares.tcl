@@ -328,13 +328,26 @@ proc nearest_leaf {clock x y} {
 set m1 [[ord::get_db_tech] findLayer M1]
 set m2 [[ord::get_db_tech] findLayer M2]
 set m2_crossings {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc take_box {x0 y0 x1 y1} {
+    global occupied core row_height
+    for {set y [expr {($y0 - [$core yMin]) / $row_height * $row_height + [$core yMin]}]} {$y < $y1} {incr y $row_height} {
+        if {$y + $row_height > $y0} {
+            dict lappend occupied $y [list $x0 $x1]
+        }
+    }
+}
 set occupied {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+
+# placement blockages: the macros' halos and the gaps between stacked macros
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set margin 36
@@ -362,13 +375,8 @@ foreach net [$block getNets] {
             continue
         }
         set box [$shape getBox]
-        set y0 [expr {[$box yMin] - $margin}]
-        set y1 [expr {[$box yMax] + $margin}]
-        for {set y [expr {($y0 - [$core yMin]) / $row_height * $row_height + [$core yMin]}]} {$y < $y1} {incr y $row_height} {
-            if {$y + $row_height > $y0} {
-                dict lappend occupied $y [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
-            }
-        }
+        take_box [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+            [expr {[$box yMax] + $margin}]
     }
 }
 
