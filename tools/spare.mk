@@ -7,7 +7,8 @@ SPARE_CLUSTERS ?=
 SPARE_TABLE := $(SPARE_DIR)/handoff/sgm_engine_spares.csv
 
 .PHONY: spare spare-layout spare-relayout spare-handoff spare-views spare-table spare-coverage spare-coverage-test \
-        spare-netlist-checks spare-targets spare-paths spare-picture verdict-test ci-spare
+        spare-netlist-checks spare-targets spare-paths spare-paths-compare spare-paths-compare-test spare-picture \
+        verdict-test ci-spare
 
 # release 1.2: spare clusters in release 1.1's routed database before fill, then fill and GDS
 spare: spare-layout spare-table spare-coverage
@@ -124,6 +125,25 @@ spare-targets:
 spare-paths:
 	$(MAKE) paths FLOW_DIR=$(SPARE_DIR) -o $(SPARE_DIR)/eco.odb \
 	  PATHS_SPEF=build/signoff/sgm_engine_spare/parasitics/CORNER.spef
+
+# release 1.1's timing stands: each path group within 2 ps of release 1.1's on each one's sign-off extraction
+spare-paths-compare:
+	$(PYTHON) flow/compare_paths.py $(ECO_DIR)/paths $(SPARE_DIR)/paths --within 2
+
+spare-paths-compare-test:
+	mkdir -p build/spare_test
+	! $(PYTHON) flow/compare_paths.py tests/cases/spares/paths_reference tests/cases/spares/paths_moved \
+	  > build/spare_test/paths_moved.log
+	grep -E '^horizontal_loop .* over the bound' build/spare_test/paths_moved.log
+	$(PYTHON) flow/compare_paths.py tests/cases/spares/paths_reference tests/cases/spares/paths_reference > /dev/null
+
+# the picture in runs/ of the whole block with the spare cells and their tie nets highlighted, drawn by
+# spare/image.tcl at 0.2 um a pixel; selection needs the GUI, which runs offscreen
+spare-picture: $(SPARE_DIR)/final/sgm_engine.gds
+	mkdir -p $(SPARE_DIR)/logs
+	FLOW_DIR=$(SPARE_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit spare/image.tcl \
+	  > $(SPARE_DIR)/logs/spare_clusters.image.log 2>&1
+	cp $(SPARE_DIR)/images/spare_clusters.png runs/spare_layout.png
 
 # the verdict reader on a passing and an open report
 verdict-test:
