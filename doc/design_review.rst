@@ -463,3 +463,91 @@ release 1.1's figures for the other levels. The room that the denser bays
 may spend is the flow's under the router's aim, so each routed record gives
 the flow's figures beside the sign-off's. Global routing keeps the fast
 grade's first release (5 tracks on 4 gcell edges) as its bound.
+
+Release 1.2 round
+-----------------
+
+The plan for release 1.2 was read against the requirements, release 1.1's
+sign-off configuration and the project's own checks, and the spare cells were
+followed through the sign-off's checks, the later metal-only change and the
+release run before the first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - About 58 clusters give about 116 ``SDFHx1`` and 29 clock gates with
+       ``CLK`` tied low. The timer reports every register clock pin without a
+       clock, constant or not, so ``constrained`` fails in both modes on about
+       145 unclocked pins.
+     - serious
+     - Each spare flop and clock gate takes its clock from the nearest
+       ungated leaf of its own clock. ``[frozen]`` excepts the added sinks
+       with a reason, and the goals bound the rerouted nets by the leaves that
+       gain one.
+     - the one-cluster trial through ``constrained``, ``frozen``,
+       ``structure``, ``equiv``, ``rtl`` and ``gatesim`` (run 033, all
+       passed), and ``constrained`` in release 1.2's sign-off (run 035)
+   * - S2
+     - The project's scan check reports each instance with an ``SI`` pin that
+       the chain report lacks. The spares' ``SI`` is tied low and the chain
+       table is release 1.1's, so the check reports about 116 scan flops in no
+       chain and stops ``make signoff``.
+     - serious
+     - ``flow/scan_shift.py --spares`` reads the spare-cell table, leaves
+       those cells out of the chains and checks that the ``D``, ``SI`` and
+       ``SE`` of each spare flop and the ``ENA`` and ``SE`` of each spare
+       clock gate are on a net driven by a tie-low cell.
+     - ``make spare-netlist-checks``: 17 chains and 915 spare cells pass, and
+       the copy with ``spare_centre_01_flop_0``'s ``SI`` left open fails
+       (``scan-spare-open``, run 035)
+   * - S3
+     - Any pending row turns the verdict into SIGNOFF OPEN, which exits 0, so
+       ``make signoff`` would end with status 0 while release 1.2 is not
+       signed off. An item that fails under a pending row cannot catch a fault
+       either.
+     - serious
+     - Release 1.2 is signed off only on SIGNOFF PASS. ``make signoff`` keeps
+       each level's output and ``flow/verdict.py`` fails on any last line but
+       SIGNOFF PASS. The fault is caught by ``structure``, which has no
+       pending row.
+     - ``make verdict-test`` (passes ``tests/cases/verdict/pass.out``, fails
+       ``open.out``), the release run, and the fault ``spare_input_open``
+       caught by ``structure`` (run 035)
+   * - S4
+     - Clock gates stay in the tree as leaves, and around the AHB slave the
+       nearest leaf is likely one of ``clk`` rather than of ``hclk``'s
+       155-flop tree. A spare flop there wired into a register bit would make
+       an unsynchronized crossing, and on a gated leaf it stops whenever the
+       gate is shut.
+     - serious
+     - A leaf qualifies only if its way back to its port passes buffers
+       alone; a cluster takes ``hclk`` where most registers within 10 um are
+       on ``hclk``. The floorplan document gives each connection's length, and
+       the spare-cell table names each spare's clock, traced from the final
+       DEF.
+     - ``crossings`` and ``clocks`` in release 1.2's sign-off (run 035), the
+       table of :doc:`floorplan`, section "Spare cells of release 1.2", and
+       ``spare/spare_table.py``, which fails on a clock traced to a gate
+   * - S5
+     - The draft froze only V7 to M9 and set no goal on ``nets_rerouted``.
+       Reaching about 30 spare inputs a cluster in a routed database can rip
+       up and reroute nearby nets on M2 to M4 unseen.
+     - moderate
+     - The spares are routed in a scratch database in which every other wire
+       is held, each leaf keeps its wires and gains a branch, and
+       ``[frozen]`` holds V5 to M9. The sign-off counts new nets as rerouted,
+       so the goals hold ``nets_rerouted`` at 170 and ``nets_rerouted - 118``,
+       the nets of release 1.1, at 52, the leaves that gain a spare sink.
+     - ``frozen`` and ``goals`` in release 1.2's sign-off (run 035)
+
+Lesser points of the same round were taken in as follows. About 40 clusters
+would cover every cell within 30 um; the grid has 54 and five more over the
+likeliest places of a change. The utilization grows by 0.2 points, leakage by
+well under 1% of the power, and the SLVT share, taps and tie loads hold.

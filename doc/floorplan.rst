@@ -956,3 +956,252 @@ and on M7 at (233.1, 111.7) um in the upper-right bay. The fullest gcells lie
 at (153.9, 59.3) um on column C's south pin face, at 122% of what detailed
 routing can fill, with 3.6% of the die over 100%. Detailed routing leaves no
 marker (run 030).
+
+Spare cells of release 1.2
+--------------------------
+
+Release 1.2 adds clusters of spare cells to release 1.1's routed database,
+so that a later change can be made in the metal layers alone. The stage is
+``spare/place_spares.tcl``, ``spare/route_spares.tcl``,
+``spare/route_paths.py`` and ``spare/finish_spares.tcl`` (``make spare``), and
+it finds the macro columns, bays, registers and clock leaves by query.
+
+Count and mix
+~~~~~~~~~~~~~
+
+A late change is most often a few gates of logic and a register or two, so
+each cluster holds the gates that such a change takes and the ties for their
+inputs. The kit has no 2:1 multiplexer cell, so ``AO22x1`` stands in for one,
+with a spare inverter for the select. All cells are the smallest size that the
+flow allows, since the size of a spare is chosen when it is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - inputs tied to
+   * - ``INVx1``
+     - 2
+     - low
+   * - ``BUFx2``
+     - 1
+     - low
+   * - ``NAND2x1``
+     - 2
+     - high
+   * - ``NOR2x1``
+     - 2
+     - low
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - high
+   * - ``XOR2x1``
+     - 1
+     - high
+   * - ``AO22x1`` (2:1 multiplexer)
+     - 1
+     - high
+   * - ``SDFHx1``
+     - 2
+     - ``D``, ``SI`` and ``SE`` low, ``CLK`` on a leaf
+   * - ``ICGx1``
+     - 1 in every other cluster
+     - ``ENA`` and ``SE`` low, ``CLK`` on a leaf, ``GCLK`` open
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - drive the cluster's two tie nets
+
+A cluster is 15 cells, or 16 with a clock gate, and its two ties drive 15
+inputs each. A grid that keeps every cell within 28 um of a cluster, 2 um
+under the 30 um bound for the spread of a cluster, needs 54 clusters over the
+seven regions below, and five more stand over the registers where late
+changes are likeliest: one at the middle of the AHB slave's registers, one
+at the configuration synchronizers, one at the output registers, and one in
+each half of the check unit. The 59 clusters hold 915 cells, 1.51% of release
+1.1's 60,450 routed cells. Every region's cells are mostly RVT, so every spare
+is RVT.
+
+Clusters
+~~~~~~~~
+
+The bays are the core between the columns of path SRAMs, and the open slots
+the rows beside a column with one macro. Each region gets the grid of fewest
+clusters, ``nx`` by ``ny`` with a cluster in the middle of each cell, for
+which half a cell's width plus half its height is within 28 um. The farthest
+cell is measured on the final DEF by ``spare/spare_coverage.py`` from each
+cell of release 1.1 (taps and end caps included) to the nearest cluster's
+centre, the mean of its cells' centres, and fails above 30 um (``make
+spare-coverage``; ``make spare-coverage-test`` sees it fail on a cell 40 um
+from the only cluster).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - grid
+     - added clusters
+     - clusters
+     - farthest cell (um, run 035)
+   * - west bay
+     - 2.2 to 31.6
+     - 1 x 7
+     -
+     - 7
+     - 27.4
+   * - upper-left bay
+     - 64.9 to 84.6
+     - 1 x 5
+     -
+     - 5
+     - 25.7
+   * - open slot of columns 2 and 3
+     - 84.6 to 151.2, below 94.7
+     - 3 x 3
+     -
+     - 9
+     - 26.3
+   * - centre bay
+     - 151.2 to 219.5
+     - 2 x 9
+     - AHB slave, configuration, check unit (north half)
+     - 21
+     - 26.4
+   * - open slot of column 5
+     - 252.8 to 286.1, below 94.7
+     - 1 x 5
+     - check unit (south half)
+     - 6
+     - 23.9
+   * - upper-right bay
+     - 286.1 to 305.8
+     - 1 x 5
+     -
+     - 5
+     - 25.9
+   * - east bay
+     - 339.1 to 355.3
+     - 1 x 5
+     - output registers
+     - 6
+     - 25.7
+
+Each cell goes to the free place nearest its cluster's centre. A place is
+free where no cell, macro halo or placement blockage stands, where no wire or
+via of release 1.1 lies on M1 within 36 nm, and where at most one wire of
+release 1.1 crosses on M2, or none for a cell with M2 shapes of its own
+(``SDFHx1``, ``ICGx1``, ``XOR2x1``). The router of release 1.1 runs M1 and M2
+over empty sites, so a cell placed there without these rules would short to
+those wires or find no M2 track to its pins: the first full placement, by the
+placer's legalizer, left a tie cell with no pin access, and the second, clear
+of M1 alone, left 45 markers (run 034). No cell of release 1.1 moves.
+
+Clocks of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop and clock gate takes its clock from the nearest leaf of its
+cluster's clock whose way back to the clock port passes buffers alone, so
+that a change that uses it never stops with a gate and never crosses clocks.
+A cluster takes ``hclk`` when most registers within 10 um of its centre are
+on ``hclk``, which holds for the AHB slave's cluster and for the grid
+cluster beside it (``spare_centre_09`` and ``spare_centre_19``), and ``clk``
+otherwise. The 148 spare clock pins join 52 of the 163 ungated leaves. Half of
+the connections are under 5.1 um, and 30 are longer than 30 um, up to 65.2 um,
+at the ends of bays where the registers nearby are on gated leaves or few
+registers stand at all. The table gives each cluster's leaves
+and the length of each of its connections, from the spare's pin to the
+nearest register clock pin of its leaf, as ``build/spare/reports/spare.clock``
+lists them (run 035).
+
+.. csv-table::
+   :header: cluster, clock, leaves, connections (um)
+
+   ``spare_west_01``, clk, clknet_leaf_25_clk, "65.2, 63.3, 64.2"
+   ``spare_west_02``, clk, clknet_leaf_25_clk, "38.2, 40.1"
+   ``spare_west_03``, clk, clknet_leaf_25_clk, "13.1, 14.7, 15.2"
+   ``spare_west_04``, clk, clknet_leaf_27_clk, "2.3, 6.2"
+   ``spare_west_05``, clk, clknet_leaf_29_clk, "6.2, 6.5, 7.0"
+   ``spare_west_06``, clk, clknet_leaf_29_clk, "25.0, 26.9"
+   ``spare_west_07``, clk, clknet_leaf_29_clk, "50.4, 52.0, 50.3"
+   ``spare_upper_left_01``, clk, clknet_leaf_12_clk, "45.2, 43.6"
+   ``spare_upper_left_02``, clk, clknet_leaf_12_clk, "10.3, 9.3, 8.3"
+   ``spare_upper_left_03``, clk, clknet_leaf_19_clk, "3.0, 0.9"
+   ``spare_upper_left_04``, clk, clknet_leaf_21_clk, "3.1, 4.4, 2.7"
+   ``spare_upper_left_05``, clk, clknet_leaf_23_clk, "9.3, 9.2"
+   ``spare_centre_01``, clk, clknet_leaf_92_clk, "5.2, 4.3, 5.3"
+   ``spare_centre_02``, clk, clknet_leaf_93_clk clknet_leaf_94_clk, "0.3, 0.8"
+   ``spare_centre_03``, clk, clknet_leaf_91_clk clknet_leaf_95_clk, "0.8, 1.2, 0.8"
+   ``spare_centre_04``, clk, clknet_leaf_98_clk clknet_leaf_101_clk, "0.2, 0.2"
+   ``spare_centre_05``, clk, clknet_leaf_52_clk clknet_leaf_54_clk, "0.7, 0.7, 0.8"
+   ``spare_centre_06``, clk, clknet_leaf_89_clk, "1.1, 0.9"
+   ``spare_centre_07``, clk, clknet_leaf_83_clk, "1.6, 2.2, 1.4"
+   ``spare_centre_08``, clk, clknet_leaf_70_clk, "3.5, 5.5"
+   ``spare_centre_09``, hclk, clknet_leaf_1_hclk, "2.0, 2.2, 1.1"
+   ``spare_centre_10``, clk, clknet_leaf_92_clk, "27.2, 27.2"
+   ``spare_centre_11``, clk, clknet_leaf_129_clk, "26.0, 24.1, 24.8"
+   ``spare_centre_12``, clk, clknet_leaf_129_clk, "4.6, 6.2"
+   ``spare_centre_13``, clk, clknet_leaf_128_clk, "1.5, 1.0, 2.1"
+   ``spare_centre_14``, clk, clknet_leaf_114_clk clknet_leaf_119_clk, "1.8, 1.1"
+   ``spare_centre_15``, clk, clknet_leaf_106_clk clknet_leaf_109_clk clknet_leaf_120_clk, "0.5, 0.6, 0.3"
+   ``spare_centre_16``, clk, clknet_leaf_113_clk, "1.2, 2.9"
+   ``spare_centre_17``, clk, clknet_leaf_73_clk, "7.1, 5.5, 6.3"
+   ``spare_centre_18``, clk, clknet_leaf_74_clk, "6.7, 6.4"
+   ``spare_upper_right_01``, clk, clknet_leaf_142_clk, "44.8, 43.2, 45.2"
+   ``spare_upper_right_02``, clk, clknet_leaf_142_clk, "6.7, 7.5"
+   ``spare_upper_right_03``, clk, clknet_leaf_141_clk clknet_leaf_165_clk, "1.1, 0.8, 0.5"
+   ``spare_upper_right_04``, clk, clknet_leaf_167_clk, "2.2, 6.0"
+   ``spare_upper_right_05``, clk, clknet_leaf_168_clk, "12.2, 13.8, 12.9"
+   ``spare_east_01``, clk, clknet_leaf_145_clk, "55.1, 53.5"
+   ``spare_east_02``, clk, clknet_leaf_145_clk, "18.1, 20.0, 19.5"
+   ``spare_east_03``, clk, clknet_leaf_144_clk, "1.0, 1.3"
+   ``spare_east_04``, clk, clknet_leaf_144_clk, "33.7, 35.6, 35.0"
+   ``spare_east_05``, clk, clknet_leaf_168_clk, "61.5, 63.1"
+   ``spare_slot_2_3_01``, clk, clknet_leaf_35_clk, "39.3, 41.2, 39.4"
+   ``spare_slot_2_3_02``, clk, clknet_leaf_35_clk, "9.6, 5.1"
+   ``spare_slot_2_3_03``, clk, clknet_leaf_11_clk clknet_leaf_14_clk, "2.6, 1.4, 0.5"
+   ``spare_slot_2_3_04``, clk, clknet_leaf_35_clk, "30.9, 32.8"
+   ``spare_slot_2_3_05``, clk, clknet_leaf_35_clk, "0.8, 3.7, 3.2"
+   ``spare_slot_2_3_06``, clk, clknet_leaf_30_clk, "2.7, 3.4"
+   ``spare_slot_2_3_07``, clk, clknet_leaf_155_clk, "27.8, 29.7, 29.2"
+   ``spare_slot_2_3_08``, clk, clknet_leaf_155_clk, "0.5, 0.8"
+   ``spare_slot_2_3_09``, clk, clknet_leaf_38_clk clknet_leaf_39_clk clknet_leaf_41_clk, "1.6, 2.1, 1.2"
+   ``spare_slot_5_01``, clk, clknet_leaf_132_clk, "55.5, 53.9"
+   ``spare_slot_5_02``, clk, clknet_leaf_132_clk, "37.2, 35.3, 37.1"
+   ``spare_slot_5_03``, clk, clknet_leaf_132_clk, "19.1, 19.4"
+   ``spare_slot_5_04``, clk, clknet_leaf_132_clk, "2.5, 2.0, 2.8"
+   ``spare_slot_5_05``, clk, clknet_leaf_138_clk, "1.5, 0.9"
+   ``spare_centre_19``, hclk, clknet_leaf_0_hclk clknet_leaf_1_hclk clknet_leaf_2_hclk, "0.8, 1.5, 0.7"
+   ``spare_centre_20``, clk, clknet_leaf_66_clk, "1.0, 1.0"
+   ``spare_east_06``, clk, clknet_leaf_144_clk, "0.4, 0.9, 0.2"
+   ``spare_slot_5_06``, clk, clknet_leaf_140_clk, "1.1, 0.8"
+   ``spare_centre_21``, clk, clknet_leaf_111_clk, "0.3, 0.2, 0.2"
+
+Routing of the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The router reroutes neighbours of the nets that it is given, clock trunks
+included, and holds no wire as fixed, so the spares are routed in a scratch
+database read from the placed DEF. There every net of release 1.1 but the
+leaves that gain spare sinks is made special, with its wires and vias as
+special shapes that the router can neither move nor rip up. A leaf keeps its
+wiring too: its spare clock pins and its register pin nearest to them go on
+a branch net of their own, which is routed in its place. Global and detailed
+routing then take the 118 tie nets and the 52 branches alone, on M2 to M5.
+``spare/route_paths.py`` reads their paths from the scratch DEF, and
+``spare/finish_spares.tcl`` encodes them into the placed database, where a
+leaf's branch joins the wires that it already has. The database thus stays
+the one that release 1.1's stages wrote, and the abstract written from it is
+release 1.1's byte for byte.
+
+The scratch database reports the branch pins, whose M1 shapes touch their
+leaf's held via, as shorts to another net; in the real database they are one
+net. The router's own check of the whole layout after the wiring is encoded
+finds nothing (``drt::check_drc``, 0 violations), and the stage from release
+1.1's database to GDS takes under two minutes at eight threads (run 035).
+
+A first way, on the one-cluster trial (run 033), rerouted each leaf whole on
+M2 to M5. On the full set that moved the leaves' M6 and M7 wires of release
+1.1 and made hold at FF 4 ps worse under the router's aim, where a leaf
+rerouted on the lower layers was slower than release 1.1's (run 034); with
+branches, hold at FF under the aim is +4.1 ps, against release 1.1's +4.0 ps.

@@ -454,3 +454,39 @@ views are typical only, so power and drop are estimates.
    * - ``VSS``
      - 1.72% (12.0 mV), 1.10% (7.7 mV), 2.82% (19.7 mV)
      - 0.64% (4.5 mV), 1.36% (9.6 mV), 2.00% (14.0 mV)
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with 915 spare cells in 59 clusters
+(:doc:`specification`, "Release 1.2"). Nothing changes at the boundary that
+the chip sees. ``make spare-handoff`` writes the views into
+``build/spare/handoff`` and ``make spare-views`` copies the small ones into
+``views-1.2/``, held there by release 1.2's own ``rebuilt`` check. The
+abstract, pin table and chain table equal release 1.1's byte for byte. The
+constraints are release 1.1's file, and the written SDC differs only in the
+register that ``-reference_pin`` names: the sign-off's helper takes the
+register nearest the mean clock arrival, and the spare flops now count in
+that mean. The Liberty views are written from release 1.2's own timing.
+
+``views-1.2/sgm_engine_spares.csv`` lists every spare cell with its cell, the
+lower-left corner of its placement in um, its bay and, for flops and clock
+gates, its clock. ``spare/spare_table.py`` builds it from the final DEF, and
+each clock is traced from the cell's ``CLK`` pin back to its port.
+
+A later change may alter the wires and vias of M1 to M7, outside the cells'
+own shapes, and leaves the base layers, the supply straps of M8 and M9 and
+every cell, spares included, where they are. To take a spare gate, its input
+wires are cut at the pins from the cluster's tie net (``spare_<cluster>_high``
+or ``_low``), and the new nets are routed to those pins and from its output,
+which drives nothing in release 1.2. To take a spare flop, its ``D`` wire is
+cut from the tie-low net and routed to the new data, and ``Q``/``QN`` are
+routed on. Its ``SI`` and ``SE`` stay on the tie-low net unless the change
+also stitches it into a chain, which needs a break in that chain, a new chain
+table and a new scan test, so a spare flop left out of the chains is not
+tested by scan and must be named in the change's test notes. The flop's
+``CLK`` is already on an ungated leaf of the clock that the table names, so
+no clock wire is added; a spare clock gate's ``CLK`` likewise, with its
+``ENA`` freed from the tie-low net and its ``GCLK`` routed to the flops that
+it gates. A change signed off as metal-only should hold ``base_layers`` in
+its ``[frozen]`` table against release 1.2's final database.

@@ -705,3 +705,44 @@ path units, inside their bays, as in release 1.1.
    * - global route, tracks over after its repair
      - none
      - 2 on 2 gcell edges
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with spare cells, so that a change found after
+the base layers are made can be made in the metal layers alone. Function,
+register map (``ID`` reads 0x5347_0101), ports, constraints, pins, abstract,
+scan chains and latency are release 1.1's, and it has no RTL patch. ``make
+spare`` takes release 1.1's routed database before fill (``build/eco``) and
+adds 59 clusters of 15 or 16 cells, 915 cells in all, in free sites over every
+bay and open slot and more densely over the AHB slave, the configuration
+synchronizers, the check unit and the output registers, so that no cell of
+release 1.1 is more than 30 um from a cluster. It ties their inputs to the
+cluster's tie cells, connects the clock pins of the spare flops and clock
+gates to ungated leaves of their clock, routes those nets alone and fills.
+No cell of release 1.1 moves, is removed or changes size. :doc:`floorplan`,
+section "Spare cells of release 1.2", derives the count, mix, grid and clocks.
+
+A spare does nothing in operation. Its flops are loaded from tied inputs and
+drive nothing, and its clock gates are held shut. The spare flops join no
+scan chain, and their ``SI`` and ``SE`` are tied low, so scan shift leaves
+them at 0. A spare flop or clock gate is clocked by ``hclk`` where it stands
+among the AHB slave's registers and by ``clk`` elsewhere, always from a leaf
+with no clock gate on its way back to the port, so a change that uses it
+takes a register of its neighbours' clock that runs whenever that clock runs.
+
+Release 1.2 has its own sign-off configuration,
+``signoff/sgm_engine_spare.toml``, with release 1.1's locked limits and
+release 1.1's design file. Its ``[frozen]`` table holds the ports, pins and
+pin order, the outline, the clock tree, the placement and the logic of
+release 1.1's database before fill, excepting the spare cells, their tie nets
+and the clock sinks that they add (``spare_*``), and the wires and vias of V5
+to M9, since the spare routing stays on M1 to M5. Its goals hold the cells
+moved, removed and resized at 0, the cells added at 915, and the nets
+rerouted at 170: the sign-off counts the 118 new tie nets among them, so of
+release 1.1's nets only the 52 leaves that gain spare sinks change. The goals
+also hold setup and hold at SS and FF within 2 ps, and power within 1%, of
+release 1.1's sign-off (run 016: +108.0 ps, +10.0 ps, 126.8 mW), and
+``make spare-paths-compare`` holds every path group, the horizontal loop and
+the port groups among them, within 2 ps of release 1.1's on each one's
+sign-off extraction.
