@@ -305,20 +305,13 @@ proc cluster_clock {x y} {
     return [expr {[dict get $votes hclk] > [dict get $votes clk] ? "hclk" : "clk"}]
 }
 
-proc nearest_leaf {clock x y} {
-    set best ""
+# the nearest sink of a leaf to a point, and its distance
+proc leaf_distance {leaf x y} {
     set distance 1e9
-    foreach leaf [dict get $::leaves $clock] {
-        lassign $leaf net sinks
-        foreach sink $sinks {
-            set length [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
-            if {$length < $distance} {
-                set distance $length
-                set best $net
-            }
-        }
+    foreach sink [lindex $leaf 1] {
+        set distance [expr {min($distance, abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y))}]
     }
-    return [list $best $distance]
+    return $distance
 }
 
 # free sites
@@ -605,19 +598,59 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# clock pins: each flop and clock gate of a cluster on the nearest ungated leaf of the cluster's clock, measured
-# from the placed cell
+# clock pins
+# each cluster's flops and clock gate go on one ungated leaf of the cluster's clock, and no leaf takes more than
+# three clusters: four on one leaf took its slew at the spares over 60 ps at TT (run 035). Pairs are taken
+# shortest first, measured from the mean of the cluster's clocked cells to the leaf's nearest register
+set clocked {}
+dict for {name cluster} $clusters {
+    set xs {}
+    set ys {}
+    foreach cell [lindex $cluster 6] {
+        if {[$cell findITerm CLK] ne "NULL"} {
+            lassign [$cell getLocation] cx cy
+            lappend xs [um $cx]
+            lappend ys [um $cy]
+        }
+    }
+    dict set clocked $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set pairs {}
+dict for {name cluster} $clusters {
+    lassign [dict get $clocked $name] x y
+    set clock [lindex $cluster 4]
+    foreach leaf [dict get $leaves $clock] {
+        lappend pairs [list [leaf_distance $leaf $x $y] $name [[lindex $leaf 0] getName]]
+    }
+}
+set leaf_clusters 3
+set leaf_of {}
+set taken {}
+foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance name leaf
+    if {[dict exists $leaf_of $name] || ([dict exists $taken $leaf] && [dict get $taken $leaf] >= $leaf_clusters)} {
+        continue
+    }
+    dict set leaf_of $name $leaf
+    dict incr taken $leaf
+}
+
 set connections [open $report_dir/spare.clock w]
 puts $connections "instance\tclock\tleaf\tdistance_um"
 dict for {name cluster} $clusters {
     lassign $cluster region x y label clock vt members
+    if {![dict exists $leaf_of $name]} {
+        error "spare: no free leaf of $clock for $name"
+    }
+    set leaf [$block findNet [dict get $leaf_of $name]]
+    set sinks [lindex [lsearch -inline -index 0 [dict get $leaves $clock] $leaf] 1]
     foreach cell $members {
         set pin [$cell findITerm CLK]
         if {$pin eq "NULL"} {
             continue
         }
         lassign [$cell getLocation] cx cy
-        lassign [nearest_leaf $clock [um $cx] [um $cy]] leaf distance
+        set distance [leaf_distance [list $leaf $sinks] [um $cx] [um $cy]]
         $pin connect $leaf
         if {[lsearch -exact $rerouted $leaf] < 0} {
             lappend rerouted $leaf

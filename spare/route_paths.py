@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Wiring of the spare tie nets and leaf branches from the scratch DEF, one path a line, for the database stage."""
+"""Wiring of the spare tie nets and leaf branches from the scratch DEFs, one path a line, for the database stage."""
 import argparse
 import sys
 
@@ -68,7 +68,8 @@ def paths(name, text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("scratch")
+    parser.add_argument("ties", help="scratch DEF of the ties' pass")
+    parser.add_argument("scratch", help="scratch DEF of the branches' pass")
     parser.add_argument("nets")
     parser.add_argument("branches", help="leaf and branch net of each leaf that gained spare sinks")
     parser.add_argument("output")
@@ -84,11 +85,15 @@ def main():
 
     # a leaf keeps its wiring and gains its branch's; a tie net takes its own
     sources = {name: branches.get(name, name) for name in wanted}
-    with open(args.scratch) as file:
-        entries = net_entries(file.readlines(), set(sources.values()))
-    missing = [source for source in sources.values() if source not in entries]
-    if missing:
-        raise SystemExit(f"{len(missing)} nets are not in {args.scratch}: {' '.join(missing[:5])}")
+    entries = {}
+    for path, names in ((args.ties, [sources[name] for name in wanted if name not in branches]),
+                        (args.scratch, list(branches.values()))):
+        with open(path) as file:
+            found = net_entries(file.readlines(), set(names))
+        missing = [name for name in names if name not in found]
+        if missing:
+            raise SystemExit(f"{len(missing)} nets are not in {path}: {' '.join(missing[:5])}")
+        entries.update(found)
 
     count = 0
     with open(args.output, "w") as file:
