@@ -24,10 +24,12 @@ define spare_layout_steps
 	FLOW_DIR=$(SPARE_DIR) SPARE_BASE_DIR=$(ECO_DIR) SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
 	  laypnr -exit spare/place_spares.tcl > $(SPARE_DIR)/logs/place_spares.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/logs/place_spares.log; exit 1; }
-	FLOW_DIR=$(SPARE_DIR) laypnr -exit spare/route_spares.tcl > $(SPARE_DIR)/logs/route_spares.log 2>&1 \
-	  || { tail -n 20 $(SPARE_DIR)/logs/route_spares.log; exit 1; }
-	$(PYTHON) spare/route_paths.py $(SPARE_DIR)/spare_scratch.def $(SPARE_DIR)/reports/spare.nets \
-	  $(SPARE_DIR)/reports/spare.branches $(SPARE_DIR)/reports/spare.paths
+	for pass in ties branches; do \
+	  FLOW_DIR=$(SPARE_DIR) SPARE_ROUTE_PASS=$$pass laypnr -exit spare/route_spares.tcl \
+	    > $(SPARE_DIR)/logs/route_spares_$$pass.log 2>&1 || { tail -n 20 $(SPARE_DIR)/logs/route_spares_$$pass.log; exit 1; }; \
+	done
+	$(PYTHON) spare/route_paths.py $(SPARE_DIR)/spare_scratch_ties.def $(SPARE_DIR)/spare_scratch_branches.def \
+	  $(SPARE_DIR)/reports/spare.nets $(SPARE_DIR)/reports/spare.branches $(SPARE_DIR)/reports/spare.paths
 	FLOW_DIR=$(SPARE_DIR) laypnr -exit spare/finish_spares.tcl > $(SPARE_DIR)/logs/finish_spares.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/logs/finish_spares.log; exit 1; }
 	FLOW_DIR=$(SPARE_DIR) laypnr -exit flow/final.tcl > $(SPARE_DIR)/logs/final.log 2>&1 \
