@@ -152,15 +152,15 @@ min = 125.55
 max = 128.09
 
 # the sign-off counts the 118 tie nets, new with the spares, among the rerouted nets; of release 1.1's nets only the
-# 52 clock leaves that gain spare sinks may change, each keeping its wires and gaining a branch
+# 41 clock leaves that gain spare sinks may change, each keeping its wires and gaining a branch
 [[goal]]
 figure = "nets_rerouted"
-max = 170
+max = 159
 
 [[goal]]
 figure = "release_1_1_nets_rerouted"
 value = "nets_rerouted - 118"
-max = 52
+max = 41
 
 # input B of the first NAND of every cluster left open by the spare stage; the copy is laid out again from release
 # 1.1's database
