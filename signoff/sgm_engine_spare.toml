@@ -167,7 +167,7 @@ max = 41
 [[fault]]
 patch = "tests/faults/spare_input_open.patch"
 build = "make spare-relayout FLOW_THREADS=4"
-needs = ["build/eco/eco.odb"]
+needs = ["build/eco/eco.odb", "build/eco/eco.spef"]
 fails = "structure"
 
 # the small hand-off views of release 1.2, which make spare-views copies from its hand-off build

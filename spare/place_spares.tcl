@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/clock_report.tcl
 
 # release 1.1's routed database before fill
 set base_dir $::env(SPARE_BASE_DIR)
@@ -600,7 +601,7 @@ global_connect
 
 # clock pins
 # each cluster's flops and clock gate go on one ungated leaf of the cluster's clock, and no leaf takes more than
-# three clusters: four on one leaf took its slew at the spares over 60 ps at TT (run 035). Pairs are taken
+# three clusters (one, for a leaf of port registers, below): four on one leaf took its slew at the spares over 60 ps at TT (run 035). Pairs are taken
 # shortest first, measured from the mean of the cluster's clocked cells to the leaf's nearest register
 set clocked {}
 dict for {name cluster} $clusters {
@@ -623,12 +624,64 @@ dict for {name cluster} $clusters {
         lappend pairs [list [leaf_distance $leaf $x $y] $name [[lindex $leaf 0] getName]]
     }
 }
-set leaf_clusters 3
+# leaves to spare: those of the start and end registers of each group's worst path, and those of the port
+# registers, since each group's figure and the port budgets count from these registers' clock. A leaf of port
+# registers takes one cluster within 5 um at most; the output registers' leaf with three clusters, one 35 um away,
+# cost the res_ outputs 7.8 ps (run 036)
+read_spef $base_dir/eco.spef
+proc path_registers {paths} {
+    set found {}
+    foreach path $paths {
+        foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+            set name [get_full_name $point]
+            if {[string first / $name] > 0} {
+                lappend found [string range $name 0 [expr {[string last / $name] - 1}]]
+            }
+        }
+    }
+    return $found
+}
+set loop [unit_registers u_path_horizontal]
+set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+set critical {}
+foreach {min_max scene selection} [list \
+        max slow {} min slow {} min fast {} max slow [list -from $loop -to $loop] \
+        max slow [list -from $macro_clocks] max slow [list -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]] \
+        min fast [list -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]] \
+        max slow [list -from [get_ports px_*]] max slow [list -to [get_ports res_*]] \
+        max slow [list -from [get_ports ahb_* -filter "direction == input"]] \
+        min fast [list -from [get_ports ahb_* -filter "direction == input"]] \
+        max slow [list -to [get_ports ahb_* -filter "direction == output"]] \
+        min fast [list -to [get_ports ahb_* -filter "direction == output"]]] {
+    foreach name [path_registers [find_timing_paths -path_delay $min_max -scene $scene -group_path_count 1 \
+            -sort_by_slack {*}$selection]] {
+        dict set critical $name 1
+    }
+}
+set port_leaves {}
+set avoided {}
+set registers [port_registers]
+foreach clock {clk hclk} {
+    foreach leaf [dict get $leaves $clock] {
+        foreach iterm [[lindex $leaf 0] getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[dict exists $critical $name]} {
+                dict set avoided [[lindex $leaf 0] getName] 1
+            }
+            if {[dict exists $registers $name]} {
+                dict set port_leaves [[lindex $leaf 0] getName] 1
+            }
+        }
+    }
+}
+puts "spare: [dict size $avoided] leaves of the groups' worst paths kept free, [dict size $port_leaves] leaves of port registers"
 set leaf_of {}
 set taken {}
 foreach pair [lsort -real -index 0 $pairs] {
     lassign $pair distance name leaf
-    if {[dict exists $leaf_of $name] || ([dict exists $taken $leaf] && [dict get $taken $leaf] >= $leaf_clusters)} {
+    set most [expr {[dict exists $port_leaves $leaf] ? 1 : 3}]
+    if {[dict exists $leaf_of $name] || [dict exists $avoided $leaf] || ([dict exists $port_leaves $leaf] && $distance > 5.0) || \
+            ([dict exists $taken $leaf] && [dict get $taken $leaf] >= $most)} {
         continue
     }
     dict set leaf_of $name $leaf
