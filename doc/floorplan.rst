@@ -1043,7 +1043,7 @@ from the only cluster).
      - grid
      - added clusters
      - clusters
-     - farthest cell (um, run 035)
+     - farthest cell (um, run 036)
    * - west bay
      - 2.2 to 31.6
      - 1 x 7
@@ -1100,22 +1100,28 @@ of M1 alone, left 45 markers (run 034). No cell of release 1.1 moves.
 Clocks of the spares
 ~~~~~~~~~~~~~~~~~~~~
 
-Each spare flop and clock gate takes its clock from the nearest leaf of its
+Each cluster's flops and clock gate take their clock from one leaf of the
 cluster's clock whose way back to the clock port passes buffers alone, so
-that a change that uses it never stops with a gate and never crosses clocks.
+that a change that uses them never stops with a gate and never crosses clocks.
 A cluster takes ``hclk`` when most registers within 10 um of its centre are
 on ``hclk``, which holds for the AHB slave's cluster and for the grid
-cluster beside it (``spare_centre_09`` and ``spare_centre_19``), and ``clk``
-otherwise. The 148 spare clock pins join 52 of the 163 ungated leaves. Half of
-the connections are under 5.1 um, and 30 are longer than 30 um, up to 65.2 um,
-at the ends of bays where the registers nearby are on gated leaves or few
-registers stand at all. The table gives each cluster's leaves
-and the length of each of its connections, from the spare's pin to the
-nearest register clock pin of its leaf, as ``build/spare/reports/spare.clock``
-lists them (run 035).
+cluster beside it (``spare_centre_19`` and ``spare_centre_09``), and ``clk``
+otherwise. The leaf is the nearest one to the mean of the cluster's clocked
+cells, measured to the leaf's nearest register, taken pair by pair from the
+shortest, and no leaf takes more than three clusters. With the nearest leaf
+alone, one leaf took four clusters, three of them 31 to 41 um away, and the
+slew at their clock pins reached 61.2 ps at TT, over the sign-off's 60 ps
+(run 035); two clusters a leaf would have pushed the longest connection from
+65 to 90 um. The 148 spare clock pins join 41 of the 163 ungated leaves, at
+most eight on one. Half of the connections are under 5.2 um, and 30 are
+longer than 30 um, up to 65.2 um, at the ends of bays where the registers
+nearby are on gated leaves or few registers stand at all. The table gives
+each cluster's leaf and the length of each of its connections, from the
+spare's pin to the nearest register clock pin of its leaf, as
+``build/spare/reports/spare.clock`` lists them (run 036).
 
 .. csv-table::
-   :header: cluster, clock, leaves, connections (um)
+   :header: cluster, clock, leaf, connections (um)
 
    ``spare_west_01``, clk, clknet_leaf_25_clk, "65.2, 63.3, 64.2"
    ``spare_west_02``, clk, clknet_leaf_25_clk, "38.2, 40.1"
@@ -1130,10 +1136,10 @@ lists them (run 035).
    ``spare_upper_left_04``, clk, clknet_leaf_21_clk, "3.1, 4.4, 2.7"
    ``spare_upper_left_05``, clk, clknet_leaf_23_clk, "9.3, 9.2"
    ``spare_centre_01``, clk, clknet_leaf_92_clk, "5.2, 4.3, 5.3"
-   ``spare_centre_02``, clk, clknet_leaf_93_clk clknet_leaf_94_clk, "0.3, 0.8"
-   ``spare_centre_03``, clk, clknet_leaf_91_clk clknet_leaf_95_clk, "0.8, 1.2, 0.8"
-   ``spare_centre_04``, clk, clknet_leaf_98_clk clknet_leaf_101_clk, "0.2, 0.2"
-   ``spare_centre_05``, clk, clknet_leaf_52_clk clknet_leaf_54_clk, "0.7, 0.7, 0.8"
+   ``spare_centre_02``, clk, clknet_leaf_94_clk, "1.1, 0.8"
+   ``spare_centre_03``, clk, clknet_leaf_91_clk, "0.8, 2.5, 2.1"
+   ``spare_centre_04``, clk, clknet_leaf_98_clk, "2.6, 0.2"
+   ``spare_centre_05``, clk, clknet_leaf_54_clk, "2.4, 0.7, 0.8"
    ``spare_centre_06``, clk, clknet_leaf_89_clk, "1.1, 0.9"
    ``spare_centre_07``, clk, clknet_leaf_83_clk, "1.6, 2.2, 1.4"
    ``spare_centre_08``, clk, clknet_leaf_70_clk, "3.5, 5.5"
@@ -1142,14 +1148,14 @@ lists them (run 035).
    ``spare_centre_11``, clk, clknet_leaf_129_clk, "26.0, 24.1, 24.8"
    ``spare_centre_12``, clk, clknet_leaf_129_clk, "4.6, 6.2"
    ``spare_centre_13``, clk, clknet_leaf_128_clk, "1.5, 1.0, 2.1"
-   ``spare_centre_14``, clk, clknet_leaf_114_clk clknet_leaf_119_clk, "1.8, 1.1"
-   ``spare_centre_15``, clk, clknet_leaf_106_clk clknet_leaf_109_clk clknet_leaf_120_clk, "0.5, 0.6, 0.3"
+   ``spare_centre_14``, clk, clknet_leaf_117_clk, "5.1, 3.6"
+   ``spare_centre_15``, clk, clknet_leaf_106_clk, "2.6, 1.7, 0.3"
    ``spare_centre_16``, clk, clknet_leaf_113_clk, "1.2, 2.9"
    ``spare_centre_17``, clk, clknet_leaf_73_clk, "7.1, 5.5, 6.3"
    ``spare_centre_18``, clk, clknet_leaf_74_clk, "6.7, 6.4"
    ``spare_upper_right_01``, clk, clknet_leaf_142_clk, "44.8, 43.2, 45.2"
    ``spare_upper_right_02``, clk, clknet_leaf_142_clk, "6.7, 7.5"
-   ``spare_upper_right_03``, clk, clknet_leaf_141_clk clknet_leaf_165_clk, "1.1, 0.8, 0.5"
+   ``spare_upper_right_03``, clk, clknet_leaf_165_clk, "7.9, 0.8, 0.5"
    ``spare_upper_right_04``, clk, clknet_leaf_167_clk, "2.2, 6.0"
    ``spare_upper_right_05``, clk, clknet_leaf_168_clk, "12.2, 13.8, 12.9"
    ``spare_east_01``, clk, clknet_leaf_145_clk, "55.1, 53.5"
@@ -1157,21 +1163,21 @@ lists them (run 035).
    ``spare_east_03``, clk, clknet_leaf_144_clk, "1.0, 1.3"
    ``spare_east_04``, clk, clknet_leaf_144_clk, "33.7, 35.6, 35.0"
    ``spare_east_05``, clk, clknet_leaf_168_clk, "61.5, 63.1"
-   ``spare_slot_2_3_01``, clk, clknet_leaf_35_clk, "39.3, 41.2, 39.4"
+   ``spare_slot_2_3_01``, clk, clknet_leaf_11_clk, "44.3, 46.1, 44.3"
    ``spare_slot_2_3_02``, clk, clknet_leaf_35_clk, "9.6, 5.1"
-   ``spare_slot_2_3_03``, clk, clknet_leaf_11_clk clknet_leaf_14_clk, "2.6, 1.4, 0.5"
+   ``spare_slot_2_3_03``, clk, clknet_leaf_14_clk, "2.6, 3.2, 3.1"
    ``spare_slot_2_3_04``, clk, clknet_leaf_35_clk, "30.9, 32.8"
    ``spare_slot_2_3_05``, clk, clknet_leaf_35_clk, "0.8, 3.7, 3.2"
    ``spare_slot_2_3_06``, clk, clknet_leaf_30_clk, "2.7, 3.4"
    ``spare_slot_2_3_07``, clk, clknet_leaf_155_clk, "27.8, 29.7, 29.2"
    ``spare_slot_2_3_08``, clk, clknet_leaf_155_clk, "0.5, 0.8"
-   ``spare_slot_2_3_09``, clk, clknet_leaf_38_clk clknet_leaf_39_clk clknet_leaf_41_clk, "1.6, 2.1, 1.2"
-   ``spare_slot_5_01``, clk, clknet_leaf_132_clk, "55.5, 53.9"
+   ``spare_slot_2_3_09``, clk, clknet_leaf_41_clk, "1.9, 2.1, 1.5"
+   ``spare_slot_5_01``, clk, clknet_leaf_137_clk, "60.7, 59.1"
    ``spare_slot_5_02``, clk, clknet_leaf_132_clk, "37.2, 35.3, 37.1"
    ``spare_slot_5_03``, clk, clknet_leaf_132_clk, "19.1, 19.4"
    ``spare_slot_5_04``, clk, clknet_leaf_132_clk, "2.5, 2.0, 2.8"
    ``spare_slot_5_05``, clk, clknet_leaf_138_clk, "1.5, 0.9"
-   ``spare_centre_19``, hclk, clknet_leaf_0_hclk clknet_leaf_1_hclk clknet_leaf_2_hclk, "0.8, 1.5, 0.7"
+   ``spare_centre_19``, hclk, clknet_leaf_1_hclk, "4.0, 1.5, 3.1"
    ``spare_centre_20``, clk, clknet_leaf_66_clk, "1.0, 1.0"
    ``spare_east_06``, clk, clknet_leaf_144_clk, "0.4, 0.9, 0.2"
    ``spare_slot_5_06``, clk, clknet_leaf_140_clk, "1.1, 0.8"
@@ -1181,27 +1187,32 @@ Routing of the spares
 ~~~~~~~~~~~~~~~~~~~~~
 
 The router reroutes neighbours of the nets that it is given, clock trunks
-included, and holds no wire as fixed, so the spares are routed in a scratch
-database read from the placed DEF. There every net of release 1.1 but the
-leaves that gain spare sinks is made special, with its wires and vias as
-special shapes that the router can neither move nor rip up. A leaf keeps its
-wiring too: its spare clock pins and its register pin nearest to them go on
-a branch net of their own, which is routed in its place. Global and detailed
-routing then take the 118 tie nets and the 52 branches alone, on M2 to M5.
-``spare/route_paths.py`` reads their paths from the scratch DEF, and
-``spare/finish_spares.tcl`` encodes them into the placed database, where a
-leaf's branch joins the wires that it already has. The database thus stays
-the one that release 1.1's stages wrote, and the abstract written from it is
-release 1.1's byte for byte.
+included, and holds no wire as fixed, so the spares are routed in scratch
+databases read from DEF, in which every other net is made special, with its
+wires and vias as special shapes that the router can neither move nor rip up.
+The first pass, from the placed DEF, routes the 118 tie nets on M2 to M5. The
+second, from the first pass's DEF, routes the leaves' branches: a leaf that
+gains spare sinks keeps its wiring, and its spare clock pins and its
+register pin nearest to them, the anchor, go on a branch net of their own,
+routed on M4 and M5 outside the pins. ``spare/route_paths.py`` reads the paths
+of both passes, and ``spare/finish_spares.tcl`` encodes them into the placed
+database, where a branch joins the wires that its leaf already has. The
+database thus stays the one that release 1.1's stages wrote, and the abstract
+written from it is release 1.1's byte for byte.
 
-The scratch database reports the branch pins, whose M1 shapes touch their
-leaf's held via, as shorts to another net; in the real database they are one
-net. The router's own check of the whole layout after the wiring is encoded
-finds nothing (``drt::check_drc``, 0 violations), and the stage from release
-1.1's database to GDS takes under two minutes at eight threads (run 035).
+The router takes the leaf's own via on the anchor pin as another net's shape
+and keeps edge spacing to it only, and in run 035 it put nine branch vias on
+M1 to M2 within 23 nm of the leaf's via corner to corner, which the kit's
+deck fails (V1.S.2). The branch pass therefore puts a V1 obstruction 60 nm
+wider than each of the leaf's vias on the anchor pin. The scratch databases
+report the anchor pins, whose M1 shapes touch the leaf's held vias, as shorts
+to another net; in the real database they are one net. The router's own check
+of the whole layout after the wiring is encoded finds nothing
+(``drt::check_drc``, 0 violations), and the stage from release 1.1's database
+to GDS takes under two minutes at eight threads (run 036).
 
 A first way, on the one-cluster trial (run 033), rerouted each leaf whole on
 M2 to M5. On the full set that moved the leaves' M6 and M7 wires of release
 1.1 and made hold at FF 4 ps worse under the router's aim, where a leaf
-rerouted on the lower layers was slower than release 1.1's (run 034); with
+rerouted on the lower layers was slower than release 1.1's (run 034). With
 branches, hold at FF under the aim is +4.1 ps, against release 1.1's +4.0 ps.

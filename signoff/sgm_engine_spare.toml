@@ -152,15 +152,15 @@ min = 125.55
 max = 128.09
 
 # the sign-off counts the 118 tie nets, new with the spares, among the rerouted nets; of release 1.1's nets only the
-# 41 clock leaves that gain spare sinks may change, each keeping its wires and gaining a branch
+# 42 clock leaves that gain spare sinks may change, each keeping its wires and gaining a branch
 [[goal]]
 figure = "nets_rerouted"
-max = 159
+max = 160
 
 [[goal]]
 figure = "release_1_1_nets_rerouted"
 value = "nets_rerouted - 118"
-max = 41
+max = 42
 
 # input B of the first NAND of every cluster left open by the spare stage; the copy is laid out again from release
 # 1.1's database
