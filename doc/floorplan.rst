@@ -1043,7 +1043,7 @@ from the only cluster).
      - grid
      - added clusters
      - clusters
-     - farthest cell (um, run 036)
+     - farthest cell (um, run 037)
    * - west bay
      - 2.2 to 31.6
      - 1 x 7
@@ -1108,24 +1108,28 @@ on ``hclk``, which holds for the AHB slave's cluster and for the grid
 cluster beside it (``spare_centre_19`` and ``spare_centre_09``), and ``clk``
 otherwise. The leaf is the nearest one to the mean of the cluster's clocked
 cells, measured to the leaf's nearest register, taken pair by pair from the
-shortest, and no leaf takes more than three clusters. With the nearest leaf
-alone, one leaf took four clusters, three of them 31 to 41 um away, and the
-slew at their clock pins reached 61.2 ps at TT, over the sign-off's 60 ps
-(run 035); two clusters a leaf would have pushed the longest connection from
-65 to 90 um. The 148 spare clock pins join 41 of the 163 ungated leaves, at
-most eight on one. Half of the connections are under 5.2 um, and 30 are
-longer than 30 um, up to 65.2 um, at the ends of bays where the registers
-nearby are on gated leaves or few registers stand at all. The table gives
-each cluster's leaf and the length of each of its connections, from the
-spare's pin to the nearest register clock pin of its leaf, as
-``build/spare/reports/spare.clock`` lists them (run 036).
+shortest, with three rules that keep release 1.1's timing. No leaf takes more
+than three clusters: with the nearest leaf alone one leaf took four, three of
+them 31 to 41 um away, and the slew at their clock pins reached 61.2 ps at TT,
+over the sign-off's 60 ps (run 035). A leaf of port registers takes one
+cluster within 5 um at most, and the leaves of the start and end registers of
+each path group's worst path take none, since each group's figure and the
+port budgets count from those registers' clock: the output registers' leaf
+with three clusters, one of them 35 um away, cost the ``res_`` outputs 7.8 ps
+(run 036). The 148 spare clock pins join 42 of the 163 ungated leaves, at
+most eight on one. Half of the connections are under 5.4 um, and 35 are
+longer than 30 um, up to 90.5 um in the east bay, whose only registers are
+the output registers, and at the ends of other bays where the registers nearby
+are on gated leaves. The table gives each cluster's leaf and the length of
+each of its connections, from the spare's pin to the nearest register clock
+pin of its leaf, as ``build/spare/reports/spare.clock`` lists them (run 037).
 
 .. csv-table::
    :header: cluster, clock, leaf, connections (um)
 
-   ``spare_west_01``, clk, clknet_leaf_25_clk, "65.2, 63.3, 64.2"
-   ``spare_west_02``, clk, clknet_leaf_25_clk, "38.2, 40.1"
-   ``spare_west_03``, clk, clknet_leaf_25_clk, "13.1, 14.7, 15.2"
+   ``spare_west_01``, clk, clknet_leaf_26_clk, "66.1, 64.2, 65.2"
+   ``spare_west_02``, clk, clknet_leaf_26_clk, "39.1, 41.0"
+   ``spare_west_03``, clk, clknet_leaf_26_clk, "14.0, 15.6, 16.1"
    ``spare_west_04``, clk, clknet_leaf_27_clk, "2.3, 6.2"
    ``spare_west_05``, clk, clknet_leaf_29_clk, "6.2, 6.5, 7.0"
    ``spare_west_06``, clk, clknet_leaf_29_clk, "25.0, 26.9"
@@ -1158,10 +1162,10 @@ spare's pin to the nearest register clock pin of its leaf, as
    ``spare_upper_right_03``, clk, clknet_leaf_165_clk, "7.9, 0.8, 0.5"
    ``spare_upper_right_04``, clk, clknet_leaf_167_clk, "2.2, 6.0"
    ``spare_upper_right_05``, clk, clknet_leaf_168_clk, "12.2, 13.8, 12.9"
-   ``spare_east_01``, clk, clknet_leaf_145_clk, "55.1, 53.5"
-   ``spare_east_02``, clk, clknet_leaf_145_clk, "18.1, 20.0, 19.5"
-   ``spare_east_03``, clk, clknet_leaf_144_clk, "1.0, 1.3"
-   ``spare_east_04``, clk, clknet_leaf_144_clk, "33.7, 35.6, 35.0"
+   ``spare_east_01``, clk, clknet_leaf_143_clk, "90.5, 88.9"
+   ``spare_east_02``, clk, clknet_leaf_143_clk, "53.5, 55.4, 54.9"
+   ``spare_east_03``, clk, clknet_leaf_163_clk, "43.2, 43.2"
+   ``spare_east_04``, clk, clknet_leaf_167_clk, "52.6, 54.5, 54.7"
    ``spare_east_05``, clk, clknet_leaf_168_clk, "61.5, 63.1"
    ``spare_slot_2_3_01``, clk, clknet_leaf_11_clk, "44.3, 46.1, 44.3"
    ``spare_slot_2_3_02``, clk, clknet_leaf_35_clk, "9.6, 5.1"
@@ -1179,7 +1183,7 @@ spare's pin to the nearest register clock pin of its leaf, as
    ``spare_slot_5_05``, clk, clknet_leaf_138_clk, "1.5, 0.9"
    ``spare_centre_19``, hclk, clknet_leaf_1_hclk, "4.0, 1.5, 3.1"
    ``spare_centre_20``, clk, clknet_leaf_66_clk, "1.0, 1.0"
-   ``spare_east_06``, clk, clknet_leaf_144_clk, "0.4, 0.9, 0.2"
+   ``spare_east_06``, clk, clknet_leaf_145_clk, "4.9, 2.7, 2.6"
    ``spare_slot_5_06``, clk, clknet_leaf_140_clk, "1.1, 0.8"
    ``spare_centre_21``, clk, clknet_leaf_111_clk, "0.3, 0.2, 0.2"
 
@@ -1209,7 +1213,7 @@ report the anchor pins, whose M1 shapes touch the leaf's held vias, as shorts
 to another net; in the real database they are one net. The router's own check
 of the whole layout after the wiring is encoded finds nothing
 (``drt::check_drc``, 0 violations), and the stage from release 1.1's database
-to GDS takes under two minutes at eight threads (run 036).
+to GDS takes under two minutes at eight threads (run 037).
 
 A first way, on the one-cluster trial (run 033), rerouted each leaf whole on
 M2 to M5. On the full set that moved the leaves' M6 and M7 wires of release

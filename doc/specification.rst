@@ -739,8 +739,8 @@ release 1.1's database before fill, excepting the spare cells, their tie nets
 and the clock sinks that they add (``spare_*``), and the wires and vias of V5
 to M9, since the spare routing stays on M1 to M5. Its goals hold the cells
 moved, removed and resized at 0, the cells added at 915, and the nets
-rerouted at 159: the sign-off counts the 118 new tie nets among them, so of
-release 1.1's nets only the 41 leaves that gain spare sinks change. The goals
+rerouted at 160: the sign-off counts the 118 new tie nets among them, so of
+release 1.1's nets only the 42 leaves that gain spare sinks change. The goals
 also hold setup and hold at SS and FF within 2 ps, and power within 1%, of
 release 1.1's sign-off (run 016: +108.0 ps, +10.0 ps, 126.8 mW), and
 ``make spare-paths-compare`` holds every path group, the horizontal loop and
