@@ -31,7 +31,9 @@ def main():
     parser.add_argument("reference", help="folder of the reference build's path tables")
     parser.add_argument("build", help="folder of the path tables to judge")
     parser.add_argument("--within", type=float, default=2.0, help="largest change of a group's slack (ps)")
+    parser.add_argument("--report-only", default="", help="groups, comma-separated, that are printed but not judged")
     args = parser.parse_args()
+    reported = {name for name in args.report_only.split(",") if name}
 
     reference = read_groups(args.reference)
     build = read_groups(args.build)
@@ -45,13 +47,17 @@ def main():
             missed += 1
             continue
         change = build[key] - reference[key]
-        flag = "" if abs(change) <= args.within else "  over the bound"
-        missed += bool(flag)
+        if group in reported:
+            flag = "  reported"
+        else:
+            flag = "" if abs(change) <= args.within else "  over the bound"
+            missed += bool(flag)
         print(f"{group:16s} {check:12s} {reference[key]:10.1f} {build[key]:10.1f} {change:+8.1f}{flag}")
     if missed:
         print(f"FAIL: {missed} path groups differ from the reference by more than {args.within} ps or are missing")
         return 1
-    print(f"PASS: all {len(reference)} path groups within {args.within} ps of the reference")
+    judged = sum(1 for key in reference if key[0] not in reported)
+    print(f"PASS: all {judged} judged path groups within {args.within} ps of the reference")
     return 0
 
 
