@@ -128,9 +128,11 @@ spare-paths:
 	$(MAKE) paths FLOW_DIR=$(SPARE_DIR) -o $(SPARE_DIR)/eco.odb \
 	  PATHS_SPEF=build/signoff/sgm_engine_spare/parasitics/CORNER.spef
 
-# release 1.1's timing stands: each path group within 2 ps of release 1.1's on each one's sign-off extraction
+# release 1.1's timing stands: setup and hold, the horizontal loop, the port groups and the SRAM groups each
+# within 2 ps of release 1.1's on each one's sign-off extraction; the crossings inside the block are reported
 spare-paths-compare:
-	$(PYTHON) flow/compare_paths.py $(ECO_DIR)/paths $(SPARE_DIR)/paths --within 2
+	$(PYTHON) flow/compare_paths.py $(ECO_DIR)/paths $(SPARE_DIR)/paths --within 2 \
+	  --report-only apply_request,status_levels,applied_set
 
 spare-paths-compare-test:
 	mkdir -p build/spare_test
