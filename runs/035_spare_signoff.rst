@@ -33,7 +33,7 @@ setup +108.0 ps and hold +10.0 ps at FF and +28.8 ps at SS, port registers
 leakage 1.41 mW of it), static drop 1.90%. The fault ``spare_input_open`` (the
 first NAND of every cluster with input B open) was caught by ``structure``.
 ``--record`` wrote release 1.2's rows into ``runs/signoff.csv`` from this
-failing run; run 036 writes them again.
+failing run; run 037 wrote them again.
 
 Both misses came from the leaf branches.
 

@@ -116,11 +116,12 @@ layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["spare_*"]
 reason = "release 1.2 places spare clusters, their tie nets and the clock pins of their flops and clock gates on ungated leaves of release 1.1's tree; nothing else changes"
 
-# 59 clusters of 15 cells and a clock gate in every other one
+# 59 clusters of 15 cells and a clock gate in every other one, and a clock buffer for each of the 12 clusters more
+# than 40 um from their leaf
 [[goal]]
 figure = "cells_added"
-min = 915
-max = 915
+min = 927
+max = 927
 
 [[goal]]
 figure = "cells_moved"
@@ -151,15 +152,16 @@ figure = "power_mw"
 min = 125.55
 max = 128.09
 
-# the sign-off counts the 118 tie nets, new with the spares, among the rerouted nets; of release 1.1's nets only the
-# 42 clock leaves that gain spare sinks may change, each keeping its wires and gaining a branch
+# the sign-off counts the 118 tie nets and the 12 nets of the clock buffers, new with the spares, among the rerouted
+# nets; of release 1.1's nets only the 42 clock leaves that gain spare sinks may change, each keeping its wires and
+# gaining a branch
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 172
 
 [[goal]]
 figure = "release_1_1_nets_rerouted"
-value = "nets_rerouted - 118"
+value = "nets_rerouted - 130"
 max = 42
 
 # input B of the first NAND of every cluster left open by the spare stage; the copy is laid out again from release

@@ -688,8 +688,11 @@ foreach pair [lsort -real -index 0 $pairs] {
     dict incr taken $leaf
 }
 
+# a cluster more than 40 um from its leaf takes its clock through a buffer of its own beside its flops, since a
+# branch of 90 um took the slew at their clock pins to 114.6 ps at TT (run 037)
 set connections [open $report_dir/spare.clock w]
-puts $connections "instance\tclock\tleaf\tdistance_um"
+puts $connections "instance\tclock\tnet\tdistance_um"
+set clock_buffers 0
 dict for {name cluster} $clusters {
     lassign $cluster region x y label clock vt members
     if {![dict exists $leaf_of $name]} {
@@ -697,21 +700,48 @@ dict for {name cluster} $clusters {
     }
     set leaf [$block findNet [dict get $leaf_of $name]]
     set sinks [lindex [lsearch -inline -index 0 [dict get $leaves $clock] $leaf] 1]
+    set clocked {}
+    set farthest 0.0
     foreach cell $members {
-        set pin [$cell findITerm CLK]
-        if {$pin eq "NULL"} {
-            continue
+        if {[$cell findITerm CLK] ne "NULL"} {
+            lappend clocked $cell
+            lassign [$cell getLocation] cx cy
+            set farthest [expr {max($farthest, [leaf_distance [list $leaf $sinks] [um $cx] [um $cy]])}]
         }
+    }
+    set net $leaf
+    if {$farthest > 40.0} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] ${name}_clock_buffer]
+        set xs [lmap cell $clocked {lindex [$cell getLocation] 0}]
+        set ys [lmap cell $clocked {lindex [$cell getLocation] 1}]
+        place_in_gap $buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $leaf
+        lappend added $buffer
+        lappend rerouted $net
+        incr clock_buffers
+        lassign [$buffer getLocation] bx by
+        puts $connections "[$buffer getName]\t$clock\t[$leaf getName]\t[format %.2f [leaf_distance [list $leaf $sinks] [um $bx] [um $by]]]"
+    }
+    if {[lsearch -exact $rerouted $leaf] < 0} {
+        lappend rerouted $leaf
+    }
+    foreach cell $clocked {
         lassign [$cell getLocation] cx cy
-        set distance [leaf_distance [list $leaf $sinks] [um $cx] [um $cy]]
-        $pin connect $leaf
-        if {[lsearch -exact $rerouted $leaf] < 0} {
-            lappend rerouted $leaf
+        if {$net eq $leaf} {
+            set distance [leaf_distance [list $leaf $sinks] [um $cx] [um $cy]]
+        } else {
+            lassign [$buffer getLocation] bx by
+            set distance [expr {abs($cx - $bx) / double($dbu) + abs($cy - $by) / double($dbu)}]
         }
-        puts $connections "[$cell getName]\t$clock\t[$leaf getName]\t[format %.2f $distance]"
+        [$cell findITerm CLK] connect $net
+        puts $connections "[$cell getName]\t$clock\t[$net getName]\t[format %.2f $distance]"
     }
 }
 close $connections
+global_connect
 
 set nets_file [open $report_dir/spare.nets w]
 foreach net $rerouted {
@@ -764,7 +794,8 @@ dict for {kind count} [lsort -stride 2 $kinds] {
 puts $summary "spare_cells_moved_or_resized $moved"
 puts $summary "spare_cells_removed [expr {[dict size $instances_before] + [tcl::mathop::+ 0 {*}[dict values $kinds]] - [llength [$block getInsts]]}]"
 puts $summary "spare_nets_to_route [llength $rerouted]"
-puts $summary "spare_leaves_with_spare_sinks [expr {[llength $rerouted] - 2 * [dict size $clusters]}]"
+puts $summary "spare_clock_buffers $clock_buffers"
+puts $summary "spare_leaves_with_spare_sinks [expr {[llength $rerouted] - 2 * [dict size $clusters] - $clock_buffers}]"
 close $summary
 
 write_db $flow_dir/spare_placed.odb

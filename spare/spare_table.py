@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from check_floorplan import Design, read_lef_sizes  # noqa: E402
 
-SUFFIXES = ("tie_high", "tie_low", "inv_0", "inv_1", "buf", "nand_0", "nand_1", "nor_0", "nor_1", "ao21", "oa21",
+SUFFIXES = ("tie_high", "tie_low", "clock_buffer", "inv_0", "inv_1", "buf", "nand_0", "nand_1", "nor_0", "nor_1", "ao21", "oa21",
             "xor", "mux", "flop_0", "flop_1", "gate")
 SPARE_NAME = re.compile(r"^spare_(?P<bay>\w+)_(?P<number>\d\d)_(?P<suffix>" + "|".join(SUFFIXES) + r")$")
 CLOCK_STAGE = re.compile(r"^(BUF|INV|CKINV|HB)")
