@@ -493,7 +493,7 @@ release run before the first script.
        gain one.
      - the one-cluster trial through ``constrained``, ``frozen``,
        ``structure``, ``equiv``, ``rtl`` and ``gatesim`` (run 033, all
-       passed), and ``constrained`` in release 1.2's sign-off (run 037)
+       passed), and ``constrained`` in release 1.2's sign-off (run 038)
    * - S2
      - The project's scan check reports each instance with an ``SI`` pin that
        the chain report lacks. The spares' ``SI`` is tied low and the chain
@@ -506,7 +506,7 @@ release run before the first script.
        clock gate are on a net driven by a tie-low cell.
      - ``make spare-netlist-checks``: 17 chains and 915 spare cells pass, and
        the copy with ``spare_centre_01_flop_0``'s ``SI`` left open fails
-       (``scan-spare-open``, run 037)
+       (``scan-spare-open``, run 038)
    * - S3
      - Any pending row turns the verdict into SIGNOFF OPEN, which exits 0, so
        ``make signoff`` would end with status 0 while release 1.2 is not
@@ -519,7 +519,7 @@ release run before the first script.
        pending row.
      - ``make verdict-test`` (passes ``tests/cases/verdict/pass.out``, fails
        ``open.out``), the release run, and the fault ``spare_input_open``
-       caught by ``structure`` (run 037)
+       caught by ``structure`` (run 038)
    * - S4
      - Clock gates stay in the tree as leaves, and around the AHB slave the
        nearest leaf is likely one of ``clk`` rather than of ``hclk``'s
@@ -529,11 +529,14 @@ release run before the first script.
      - serious
      - A leaf qualifies only if its way back to its port passes buffers
        alone; a cluster takes ``hclk`` where most registers within 10 um are
-       on ``hclk``, and no leaf takes more than three clusters, after four on
-       one leaf took the spares' clock slew to 61.2 ps at TT (run 035). The
-       floorplan document gives each connection's length, and the spare-cell
-       table names each spare's clock, traced from the final DEF.
-     - ``crossings`` and ``clocks`` in release 1.2's sign-off (run 037), the
+       on ``hclk``. No leaf takes more than three clusters, after four on one
+       leaf took the spares' clock slew to 61.2 ps at TT (run 035); a leaf of
+       port registers takes one within 5 um, and the leaves of each group's
+       worst path none (run 036); a cluster more than 40 um from its leaf
+       takes the clock through a buffer of its own (run 037). The floorplan
+       document gives each connection's length, and the spare-cell table
+       names each spare's clock, traced from the final DEF.
+     - ``crossings`` and ``clocks`` in release 1.2's sign-off (run 038), the
        table of :doc:`floorplan`, section "Spare cells of release 1.2", and
        ``spare/spare_table.py``, which fails on a clock traced to a gate
    * - S5
@@ -544,9 +547,10 @@ release run before the first script.
      - The spares are routed in a scratch database in which every other wire
        is held, each leaf keeps its wires and gains a branch, and
        ``[frozen]`` holds V5 to M9. The sign-off counts new nets as rerouted,
-       so the goals hold ``nets_rerouted`` at 160 and ``nets_rerouted - 118``,
-       the nets of release 1.1, at 42, the leaves that gain a spare sink.
-     - ``frozen`` and ``goals`` in release 1.2's sign-off (run 037)
+       so the goals hold ``nets_rerouted`` at 172 and ``nets_rerouted - 130``
+       (less the 118 tie nets and the 12 nets of the clock buffers), the nets
+       of release 1.1, at 42, the leaves that gain a spare sink.
+     - ``frozen`` and ``goals`` in release 1.2's sign-off (run 038)
 
 Lesser points of the same round were taken in as follows. About 40 clusters
 would cover every cell within 30 um; the grid has 54 and five more over the

@@ -1011,6 +1011,9 @@ flow allows, since the size of a spare is chosen when it is used.
    * - ``TIEHIx1``, ``TIELOx1``
      - 1 each
      - drive the cluster's two tie nets
+   * - ``BUFx2`` clock buffer
+     - in a cluster more than 40 um from its leaf
+     - ``A`` on the leaf, ``Y`` to the cluster's clock pins
 
 A cluster is 15 cells, or 16 with a clock gate, and its two ties drive 15
 inputs each. A grid that keeps every cell within 28 um of a cluster, 2 um
@@ -1018,9 +1021,9 @@ under the 30 um bound for the spread of a cluster, needs 54 clusters over the
 seven regions below, and five more stand over the registers where late
 changes are likeliest: one at the middle of the AHB slave's registers, one
 at the configuration synchronizers, one at the output registers, and one in
-each half of the check unit. The 59 clusters hold 915 cells, 1.51% of release
-1.1's 60,450 routed cells. Every region's cells are mostly RVT, so every spare
-is RVT.
+each half of the check unit. The 59 clusters hold 915 spare cells, 1.51% of
+release 1.1's 60,450 routed cells, and 12 of them a clock buffer (below), 927
+cells in all. Every region's cells are mostly RVT, so every spare is RVT.
 
 Clusters
 ~~~~~~~~
@@ -1043,7 +1046,7 @@ from the only cluster).
      - grid
      - added clusters
      - clusters
-     - farthest cell (um, run 037)
+     - farthest cell (um, run 038)
    * - west bay
      - 2.2 to 31.6
      - 1 x 7
@@ -1116,25 +1119,30 @@ cluster within 5 um at most, and the leaves of the start and end registers of
 each path group's worst path take none, since each group's figure and the
 port budgets count from those registers' clock: the output registers' leaf
 with three clusters, one of them 35 um away, cost the ``res_`` outputs 7.8 ps
-(run 036). The 148 spare clock pins join 42 of the 163 ungated leaves, at
-most eight on one. Half of the connections are under 5.4 um, and 35 are
-longer than 30 um, up to 90.5 um in the east bay, whose only registers are
-the output registers, and at the ends of other bays where the registers nearby
-are on gated leaves. The table gives each cluster's leaf and the length of
-each of its connections, from the spare's pin to the nearest register clock
-pin of its leaf, as ``build/spare/reports/spare.clock`` lists them (run 037).
+(run 036). The 148 spare clock pins reach 42 of the 163 ungated leaves, at
+most eight pins or buffers on one. Half of the 130 connections to a leaf are
+under 3.9 um, and 12 clusters are more than 40 um from theirs, up to 89.8 um
+in the east bay, whose only registers are the output registers, and at the
+ends of other bays where the registers nearby are on gated leaves. A spare
+flop 90 um from its leaf saw 114.6 ps of clock slew at TT (run 037), so such
+a cluster takes its clock through a ``BUFx2`` of its own beside its flops,
+and the long wire from the leaf ends at the buffer's input. The table gives
+each cluster's leaf, the length of each connection to it, from the spare's
+pin (or the clock buffer's) to the nearest register clock pin of the leaf,
+and, after a slash, the lengths from the clock buffer to the cluster's clock
+pins, as ``build/spare/reports/spare.clock`` lists them (run 038).
 
 .. csv-table::
    :header: cluster, clock, leaf, connections (um)
 
-   ``spare_west_01``, clk, clknet_leaf_26_clk, "66.1, 64.2, 65.2"
-   ``spare_west_02``, clk, clknet_leaf_26_clk, "39.1, 41.0"
+   ``spare_west_01``, clk, clknet_leaf_26_clk, "65.0 / 1.1, 1.4, 0.4"
+   ``spare_west_02``, clk, clknet_leaf_26_clk, "40.0 / 1.2, 1.0"
    ``spare_west_03``, clk, clknet_leaf_26_clk, "14.0, 15.6, 16.1"
    ``spare_west_04``, clk, clknet_leaf_27_clk, "2.3, 6.2"
    ``spare_west_05``, clk, clknet_leaf_29_clk, "6.2, 6.5, 7.0"
    ``spare_west_06``, clk, clknet_leaf_29_clk, "25.0, 26.9"
-   ``spare_west_07``, clk, clknet_leaf_29_clk, "50.4, 52.0, 50.3"
-   ``spare_upper_left_01``, clk, clknet_leaf_12_clk, "45.2, 43.6"
+   ``spare_west_07``, clk, clknet_leaf_29_clk, "50.5 / 0.4, 1.5, 0.9"
+   ``spare_upper_left_01``, clk, clknet_leaf_12_clk, "44.5 / 0.7, 1.2"
    ``spare_upper_left_02``, clk, clknet_leaf_12_clk, "10.3, 9.3, 8.3"
    ``spare_upper_left_03``, clk, clknet_leaf_19_clk, "3.0, 0.9"
    ``spare_upper_left_04``, clk, clknet_leaf_21_clk, "3.1, 4.4, 2.7"
@@ -1157,17 +1165,17 @@ pin of its leaf, as ``build/spare/reports/spare.clock`` lists them (run 037).
    ``spare_centre_16``, clk, clknet_leaf_113_clk, "1.2, 2.9"
    ``spare_centre_17``, clk, clknet_leaf_73_clk, "7.1, 5.5, 6.3"
    ``spare_centre_18``, clk, clknet_leaf_74_clk, "6.7, 6.4"
-   ``spare_upper_right_01``, clk, clknet_leaf_142_clk, "44.8, 43.2, 45.2"
+   ``spare_upper_right_01``, clk, clknet_leaf_142_clk, "44.8 / 0.5, 1.6, 1.5"
    ``spare_upper_right_02``, clk, clknet_leaf_142_clk, "6.7, 7.5"
    ``spare_upper_right_03``, clk, clknet_leaf_165_clk, "7.9, 0.8, 0.5"
    ``spare_upper_right_04``, clk, clknet_leaf_167_clk, "2.2, 6.0"
    ``spare_upper_right_05``, clk, clknet_leaf_168_clk, "12.2, 13.8, 12.9"
-   ``spare_east_01``, clk, clknet_leaf_143_clk, "90.5, 88.9"
-   ``spare_east_02``, clk, clknet_leaf_143_clk, "53.5, 55.4, 54.9"
-   ``spare_east_03``, clk, clknet_leaf_163_clk, "43.2, 43.2"
-   ``spare_east_04``, clk, clknet_leaf_167_clk, "52.6, 54.5, 54.7"
-   ``spare_east_05``, clk, clknet_leaf_168_clk, "61.5, 63.1"
-   ``spare_slot_2_3_01``, clk, clknet_leaf_11_clk, "44.3, 46.1, 44.3"
+   ``spare_east_01``, clk, clknet_leaf_143_clk, "89.8 / 0.7, 1.2"
+   ``spare_east_02``, clk, clknet_leaf_143_clk, "54.6 / 1.1, 0.8, 1.4"
+   ``spare_east_03``, clk, clknet_leaf_163_clk, "42.9 / 0.3, 0.5"
+   ``spare_east_04``, clk, clknet_leaf_167_clk, "53.3 / 0.7, 1.5, 1.4"
+   ``spare_east_05``, clk, clknet_leaf_168_clk, "62.1 / 1.0, 1.0"
+   ``spare_slot_2_3_01``, clk, clknet_leaf_11_clk, "45.3 / 1.1, 0.8, 1.0"
    ``spare_slot_2_3_02``, clk, clknet_leaf_35_clk, "9.6, 5.1"
    ``spare_slot_2_3_03``, clk, clknet_leaf_14_clk, "2.6, 3.2, 3.1"
    ``spare_slot_2_3_04``, clk, clknet_leaf_35_clk, "30.9, 32.8"
@@ -1176,7 +1184,7 @@ pin of its leaf, as ``build/spare/reports/spare.clock`` lists them (run 037).
    ``spare_slot_2_3_07``, clk, clknet_leaf_155_clk, "27.8, 29.7, 29.2"
    ``spare_slot_2_3_08``, clk, clknet_leaf_155_clk, "0.5, 0.8"
    ``spare_slot_2_3_09``, clk, clknet_leaf_41_clk, "1.9, 2.1, 1.5"
-   ``spare_slot_5_01``, clk, clknet_leaf_137_clk, "60.7, 59.1"
+   ``spare_slot_5_01``, clk, clknet_leaf_137_clk, "60.3 / 0.7, 1.2"
    ``spare_slot_5_02``, clk, clknet_leaf_132_clk, "37.2, 35.3, 37.1"
    ``spare_slot_5_03``, clk, clknet_leaf_132_clk, "19.1, 19.4"
    ``spare_slot_5_04``, clk, clknet_leaf_132_clk, "2.5, 2.0, 2.8"
@@ -1194,7 +1202,8 @@ The router reroutes neighbours of the nets that it is given, clock trunks
 included, and holds no wire as fixed, so the spares are routed in scratch
 databases read from DEF, in which every other net is made special, with its
 wires and vias as special shapes that the router can neither move nor rip up.
-The first pass, from the placed DEF, routes the 118 tie nets on M2 to M5. The
+The first pass, from the placed DEF, routes the 118 tie nets and the 12
+nets from the clock buffers to their clusters' clock pins on M2 to M5. The
 second, from the first pass's DEF, routes the leaves' branches: a leaf that
 gains spare sinks keeps its wiring, and its spare clock pins and its
 register pin nearest to them, the anchor, go on a branch net of their own,
@@ -1213,7 +1222,7 @@ report the anchor pins, whose M1 shapes touch the leaf's held vias, as shorts
 to another net; in the real database they are one net. The router's own check
 of the whole layout after the wiring is encoded finds nothing
 (``drt::check_drc``, 0 violations), and the stage from release 1.1's database
-to GDS takes under two minutes at eight threads (run 037).
+to GDS takes under two minutes at eight threads (run 038).
 
 A first way, on the one-cluster trial (run 033), rerouted each leaf whole on
 M2 to M5. On the full set that moved the leaves' M6 and M7 wires of release

@@ -472,7 +472,10 @@ that mean. The Liberty views are written from release 1.2's own timing.
 ``views-1.2/sgm_engine_spares.csv`` lists every spare cell with its cell, the
 lower-left corner of its placement in um, its bay and, for flops and clock
 gates, its clock. ``spare/spare_table.py`` builds it from the final DEF, and
-each clock is traced from the cell's ``CLK`` pin back to its port.
+each clock is traced from the cell's ``CLK`` pin back to its port. The table
+also lists the 12 clock buffers (``spare_<cluster>_clock_buffer``) through
+which the flops and clock gate of a cluster far from its leaf are clocked;
+they are part of the clock tree and are not spares.
 
 A later change may alter the wires and vias of M1 to M7, outside the cells'
 own shapes, and leaves the base layers, the supply straps of M8 and M9 and

@@ -714,12 +714,14 @@ the base layers are made can be made in the metal layers alone. Function,
 register map (``ID`` reads 0x5347_0101), ports, constraints, pins, abstract,
 scan chains and latency are release 1.1's, and it has no RTL patch. ``make
 spare`` takes release 1.1's routed database before fill (``build/eco``) and
-adds 59 clusters of 15 or 16 cells, 915 cells in all, in free sites over every
+adds 59 clusters of 15 or 16 cells, 915 spare cells in all, in free sites over every
 bay and open slot and more densely over the AHB slave, the configuration
 synchronizers, the check unit and the output registers, so that no cell of
 release 1.1 is more than 30 um from a cluster. It ties their inputs to the
 cluster's tie cells, connects the clock pins of the spare flops and clock
-gates to ungated leaves of their clock, routes those nets alone and fills.
+gates to ungated leaves of their clock, through a clock buffer of the cluster
+where the leaf is more than 40 um away (12 clusters, 927 cells added in all),
+routes those nets alone and fills.
 No cell of release 1.1 moves, is removed or changes size. :doc:`floorplan`,
 section "Spare cells of release 1.2", derives the count, mix, grid and clocks.
 
@@ -738,9 +740,10 @@ pin order, the outline, the clock tree, the placement and the logic of
 release 1.1's database before fill, excepting the spare cells, their tie nets
 and the clock sinks that they add (``spare_*``), and the wires and vias of V5
 to M9, since the spare routing stays on M1 to M5. Its goals hold the cells
-moved, removed and resized at 0, the cells added at 915, and the nets
-rerouted at 160: the sign-off counts the 118 new tie nets among them, so of
-release 1.1's nets only the 42 leaves that gain spare sinks change. The goals
+moved, removed and resized at 0, the cells added at 927, and the nets
+rerouted at 172: the sign-off counts the 118 new tie nets and the 12 nets of
+the clock buffers among them, so of release 1.1's nets only the 42 leaves
+that gain spare sinks change. The goals
 also hold setup and hold at SS and FF within 2 ps, and power within 1%, of
 release 1.1's sign-off (run 016: +108.0 ps, +10.0 ps, 126.8 mW), and
 ``make spare-paths-compare`` holds every path group, the horizontal loop and
