@@ -99,8 +99,8 @@ def excerpt(rows):
     parasitics = " and ".join(f"``{name}``" for name in sorted({row["parasitics"] for row in rows.values()}))
     introduction = (
         "The table gives the worst path of each group on the final routed database, timed one corner a session "
-        f"with the sign-off constraints and the parasitics of {parasitics}. Setup is at SS and hold at FF, in mode "
-        "func unless the check says shift."
+        f"with the sign-off constraints and the parasitics of {parasitics}. Setup is at SS and hold at FF, and at "
+        "SS for all paths as well, in mode func unless the check says shift."
     )
     lines = ["Worst paths by group", "--------------------", ""]
     lines += textwrap.wrap(introduction, 100, break_on_hyphens=False)

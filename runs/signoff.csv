@@ -77,3 +77,23 @@ sgm_engine_fast,synth_cells,46059
 sgm_engine_fast,throughput_mpixel_s,247.5
 sgm_engine_fast,timed_endpoints,61854
 sgm_engine_fast,wire_length_um,566270
+sgm_engine_spare,bench_cycles,62009
+sgm_engine_spare,bench_cycles_per_pixel,6
+sgm_engine_spare,bench_latency_cycles,420
+sgm_engine_spare,bench_latency_spread_cycles,0
+sgm_engine_spare,bench_result_gap_cycles,6
+sgm_engine_spare,cell_area_um2,9766.95
+sgm_engine_spare,core_area_um2,62361
+sgm_engine_spare,die_area_um2,64668.1
+sgm_engine_spare,excepted_endpoints,984
+sgm_engine_spare,exceptions,10
+sgm_engine_spare,hold_slack_ns,0.010014
+sgm_engine_spare,max_delays_ns,24.1834
+sgm_engine_spare,period_ns,0.8417
+sgm_engine_spare,power_mw,127.175
+sgm_engine_spare,release_1_1_nets_rerouted,42
+sgm_engine_spare,setup_slack_ns,0.107787
+sgm_engine_spare,synth_cells,44355
+sgm_engine_spare,throughput_mpixel_s,198.012
+sgm_engine_spare,timed_endpoints,61854
+sgm_engine_spare,wire_length_um,569163
