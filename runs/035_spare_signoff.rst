@@ -2,7 +2,7 @@
 =====================================
 
 Attempt E of run 034 with the spares kept off placement blockages (commit
-e0ebd5a, working build of ``make spare spare-views FLOW_THREADS=8``) ran
+d911ba5, working build of ``make spare spare-views FLOW_THREADS=8``) ran
 ``signoff run signoff/sgm_engine_spare.toml --record -j 8`` once, in 35 min.
 It ended in SIGNOFF FAIL with 29 checks passed and two failed.
 

@@ -32,3 +32,9 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 030,compact_signoff,cc68d7e,compact derivative with 15.39 um facing bays: whole sign-off with --record; faults missed (fault too weak),0.0,0.0,+0.2,2,0,9818.5,59119,70.17,+42.9
 031,compact_fault,cc051cc,run 030's final DEF with the upper-right bay's M5 straps thinned (scratch copies); sign-off ir and faults only,,,,,,,,,
 032,clean_release_signoff,dfee183,make signoff with --release from a clean checkout: releases 1.0 and 1.1 the fast grade's second release and the compact derivative (derivative's figures),0.0,0.0,+0.2,2,0,9818.5,59119,70.17,+42.9
+033,spare_trial,c371b7f,release 1.2: one spare cluster on release 1.1's database before fill; sign-off logic checks only,+16.4,0.0,+4.0,,0,9879.0,60466,57.28,+30.8
+034,spare_layouts,886ea8c,release 1.2: the full set of 59 clusters placed and routed five ways (figures of the last; the third left 45 markers),+16.3,0.0,+4.0,,0,9992.3,61365,57.46,+30.5
+035,spare_signoff,d911ba5,release 1.2: whole sign-off with --record; clocks (slew 61.2 ps) and drc (3 V1 corner markers) failed,+15.8,0.0,+4.1,,0,9992.3,61365,57.46,+30.5
+036,spare_signoff,5152299,release 1.2 with branches on M4 and M5: whole sign-off with --record; faults (copy lacked release 1.1's extraction) failed,+15.4,0.0,+4.1,,0,9992.3,61365,57.46,+30.6
+037,spare_signoff,7af305e,release 1.2 with the leaves of worst paths and port registers spared: whole sign-off with --record; clocks (slew 114.6 ps) failed,+15.8,0.0,+3.3,,0,9992.3,61365,57.46,+30.6
+038,spare_signoff,3ae2b50,release 1.2 with clock buffers for far clusters: whole sign-off with --record; SIGNOFF PASS,+15.8,0.0,+3.6,,0,9993.1,61377,57.46,+30.6
