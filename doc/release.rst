@@ -4,6 +4,85 @@ Releases
 Each release is named by its commit, since the repository keeps no tags.
 The latest release comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with 915 spare cells in 59 clusters, placed, tied
+and clocked in release 1.1's routed database by a scripted stage, so that a
+later change can be made in the metal layers alone. Function, register map
+(``ID`` reads 0x5347_0101), constraints, pins, abstract, scan chains and
+timing are release 1.1's. The release commit is 4ac7bb2. Run 038 signed it
+off on the working build of the same layout (SIGNOFF PASS, 31 checks, the
+fault ``spare_input_open`` caught), and run 039, one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of 4ac7bb2, is its release
+run, which rebuilds and signs off releases 1.0, 1.1 and 1.2, the fast grade's
+second release and the compact derivative.
+
+Contents
+~~~~~~~~
+
+``spare/`` holds the stage (``place_spares.tcl``, ``route_spares.tcl``,
+``route_paths.py``, ``finish_spares.tcl``), the spare-cell table
+(``spare_table.py``), the coverage check (``spare_coverage.py``) and the
+picture (``image.tcl``). ``signoff/sgm_engine_spare.toml`` includes release
+1.1's locked limits and design file, and holds the ``[frozen]`` table against
+release 1.1's database before fill, the goals and the fault. The views are in
+``views-1.2/``, with the spare-cell table ``sgm_engine_spares.csv``. The
+project's scan check takes the table (``flow/scan_shift.py --spares``), and
+``make signoff`` reads each level's verdict line (``flow/verdict.py``) and
+compares release 1.2's path groups with release 1.1's
+(``flow/compare_paths.py``). Releases 1.0, 1.1, the fast grade and the
+derivative are unchanged.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - release 1.2 (run 038)
+   * - cells moved, removed, resized; cells added
+     - 0; the plan's 927 (915 spares, 12 clock buffers)
+     - 0, 0, 0; 927
+   * - nets rerouted
+     - 172, of them 42 leaves of release 1.1
+     - 172, 42
+   * - frozen against release 1.1
+     - ports, pins, pin order, outline, clock tree, placement, logic, V5 to M9
+     - unchanged but the spares
+   * - setup at SS, hold at FF and SS
+     - within 2 ps of +108.0, +10.0 and +28.8 ps
+     - +107.8, +10.0, +28.8 ps
+   * - horizontal loop; port groups
+     - within 2 ps of release 1.1's
+     - +109.7 ps; each within 1.0 ps
+   * - power; static drop
+     - within 1% of 126.8 mW; at most 3%
+     - 127.18 mW; 1.90%
+   * - every cell within 30 um of a cluster
+     - at most 30 um
+     - 27.4 um
+   * - router markers, DRC, LVS
+     - none, pass
+     - 0, pass, pass
+   * - fault of the release
+     - caught
+     - ``spare_input_open``, caught by ``structure``
+
+Open weaknesses
+~~~~~~~~~~~~~~~
+
+The crossing from the ``applied`` registers of ``hclk`` into ``clk`` lost
+3.6 ps of its 342.9 ps, since both ``hclk`` clusters hang on the leaf of those
+registers; the comparison reports it and does not judge it. Twelve clusters
+stand more than 40 um from the nearest usable leaf, up to 89.8 um in the east
+bay, and take their clock through a buffer of their own. The spare flops are
+in no scan chain and are not tested by scan. The router keeps the kit's V1
+corner rule at the branches' anchors only through the obstruction that the
+stage places, and the kit's DRC deck samples 137 of the die's 684 windows.
+
 Compact derivative of release 1.1
 ---------------------------------
 

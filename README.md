@@ -16,7 +16,9 @@ grid on M5 and M6 so that the chip keeps its share of the IR drop at the
 grade's current. The compact derivative, `sgm_engine_compact`, is release 1.1
 laid out again from synthesis in a slot as high and 18% narrower
 (292.086 x 180.90 um at 65%), with five macro columns and its own north pin
-table.
+table. Release 1.2 is release 1.1 with 915 spare cells in 59 clusters, placed,
+tied and clocked in release 1.1's routed layout by a scripted stage, so that a
+later change can be made in the metal layers alone.
 
 ![layout](runs/layout.png)
 
@@ -30,6 +32,34 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the floorplan in
 [doc/release.rst](doc/release.rst).
 
 ## Targets and results
+
+### Release 1.2
+
+The figures are those of release 1.2 from run 038
+(`runs/038_spare_signoff.rst`): the whole sign-off of release 1.2,
+`signoff run signoff/sgm_engine_spare.toml --record`, on the working build of
+commit 3ae2b50, which ended in SIGNOFF PASS with 31 checks passed, and the
+project's checks on the same build. Release 1.1's figures come from runs 015
+and 016. The limits are release 1.1's (`signoff/sgm_engine.limits.toml`), and
+release 1.2's configuration adds the frozen table and the goals below.
+
+| target | specification | measured | source |
+| --- | --- | --- | --- |
+| spare cells | about 1.5% of release 1.1's 60,450 routed cells in clusters of about 16 | 915 spares in 59 clusters of 15 or 16 (1.51%), and 12 clock buffers for clusters more than 40 um from their leaf; 927 cells added | run 038, sign-off goals |
+| coverage | no cell of release 1.1 more than 30 um from a cluster | 27.4 um at most (west bay) | run 038, `make spare-coverage` |
+| frozen | ports, pins, pin order, outline, clock tree, placement, logic and V5 to M9 as release 1.1's, but the spares | pass; 0 moved, 0 removed, 0 resized | run 038, sign-off `frozen` and goals |
+| nets rerouted | the clock leaves that gain spare sinks | 172: 118 tie nets and 12 clock-buffer nets, new, and 42 leaves of release 1.1 | run 038, sign-off goals |
+| spare clocks | ungated leaf of the spare's own clock, `hclk` among the AHB slave's registers | 148 clock pins on 42 leaves (2 clusters on `hclk`), median 3.8 um from the leaf's nearest register | run 038, `build/spare/reports/spare.clock` |
+| setup, hold | within 2 ps of release 1.1's +108.0, +10.0 (FF) and +28.8 ps (SS) | +107.8, +10.0 and +28.8 ps | run 038, sign-off goals and `make spare-paths-compare` |
+| horizontal loop, port groups | within 2 ps of release 1.1's | loop +109.7 ps (same); `px_`, `res_`, AHB each within 1.0 ps | run 038, `make spare-paths-compare` |
+| port registers | within 30 ps of the mean arrival | 17.5 ps (release 1.1: 17.9 ps) | run 038, sign-off |
+| SLVT | at most 32% | 14.5% | run 038, `make spare-targets` |
+| power | within 1% of 126.8 mW | 127.18 mW (+0.28%, estimate) | run 038, sign-off goals |
+| static IR drop | within 3% per rail | 1.90% (estimate) | run 038, sign-off |
+| routing, DRC, LVS | no router marker, pass | 0 markers, DRC and LVS pass | run 038 |
+| scan | spares out of the chains, `SI` and `SE` tied low; chain table release 1.1's | 17 chains pass; 927 table rows checked; the copy with a spare `SI` open fails | run 038, `make spare-netlist-checks` |
+| hand-off views | abstract, pins and chains release 1.1's; spare table | LEF, pin table and chain table byte-equal to release 1.1's; 8 of 8 rebuilt | run 038, sign-off `rebuilt` |
+| fault | one of release 1.2's, caught by a check with no pending row | a spare input left open in every cluster, caught by `structure` | run 038, sign-off `faults` |
 
 ### Compact derivative
 
@@ -161,6 +191,23 @@ counts. The bench figures are the sign-off's own.
 
 ## Status
 
+**Release 1.2** is **signed off** on the working build of its layout: run 038
+(`runs/038_spare_signoff.rst`) ended in SIGNOFF PASS with 31 checks, the fault
+`spare_input_open` caught and the project's checks passed. Its release commit
+is 4ac7bb2, and run 039, one `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit, is its release run; it was started before this
+README was written, and its record lands in `runs/` when it ends. Until then
+the release of releases 1.0, 1.1, the fast grade and the derivative rests on
+run 032, and release 1.2 on run 038. The spare plan is derived in
+[doc/floorplan.rst](doc/floorplan.rst), "Spare cells of release 1.2"; runs
+033 to 038 record the trial, the layouts and each sign-off that decided
+something. For release 1.2, the crossing from the `applied` registers of
+`hclk` into `clk` lost 3.6 ps of its 342.9 ps (reported, not judged), twelve
+clusters take their clock through a buffer of their own up to 89.8 um from
+their leaf, the spare flops are not tested by scan, and the V1 corner rule at
+the leaf branches rests on the stage's obstruction and on the DRC deck's
+sampled windows.
+
 The **compact derivative** is **signed off** and released as commit dfee183.
 Run 032 (`runs/032_clean_release_signoff.rst`), one `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit in 2 h 22 min,
@@ -288,9 +335,10 @@ The test command, which CI runs on every landing, is
 
 It runs the model's tests, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants`, the ECO's `lock`, `design` and `bench` on the
-patched sources of release 1.1, the fast grade's and the compact
-derivative's `lock` and `design`, the
-flow through placement with the
+patched sources of release 1.1, the fast grade's, the compact
+derivative's and release 1.2's `lock` and `design`, the tests of the verdict
+reader, the spare coverage check and the path comparison on their bad inputs,
+the flow through placement with the
 floorplan check, the equivalence check of the synthesized netlist and the
 early sign-off of the placed layout. Every other check of the ECO, coverage
 and mutants of the patched sources among them, is left to `make signoff` for
@@ -321,7 +369,17 @@ whole sign-off and the project's checks on it (`compact-flow-check`,
 fails if any of the four sign-offs fails. `make compact` builds the
 derivative in `build/compact`, `make compact-views` copies its small views
 into `views-compact/`, and `make compact-crossings` writes its bay densities,
-column crossings and metal over each column. Build output goes to
+column crossings and metal over each column. After the derivative, `make
+signoff` runs `make spare spare-handoff`, release 1.2's whole sign-off and
+the project's checks on it (`spare-netlist-checks` with the spare-cell table,
+`spare-targets`, `spare-paths` and `spare-paths-compare` against release
+1.1's groups). It keeps each level's output beside its sign-off folder
+(`build/signoff/NAME.out`) and ends with `flow/verdict.py`, which fails unless
+every level's last line is SIGNOFF PASS, since SIGNOFF OPEN exits 0. `make
+spare` builds release 1.2 in `build/spare` from release 1.1's database,
+`make spare-views` copies its small views and the spare-cell table into
+`views-1.2/`, and `make spare-picture` draws `runs/spare_layout.png`. Build
+output goes to
 `build/`, and make redoes a step only when the content of its inputs or
 settings changes, so a kept `build/` serves a fresh checkout of the same
 sources.
