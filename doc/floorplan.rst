@@ -1097,8 +1097,9 @@ release 1.1 crosses on M2, or none for a cell with M2 shapes of its own
 (``SDFHx1``, ``ICGx1``, ``XOR2x1``). The router of release 1.1 runs M1 and M2
 over empty sites, so a cell placed there without these rules would short to
 those wires or find no M2 track to its pins: the first full placement, by the
-placer's legalizer, left a tie cell with no pin access, and the second, clear
-of M1 alone, left 45 markers (run 034). No cell of release 1.1 moves.
+placer's legalizer, left a tie cell with no pin access, the second, clear of
+M1 alone, three pins of one cluster, and the third, with up to one M2 wire
+across every cell, 45 markers (run 034). No cell of release 1.1 moves.
 
 Clocks of the spares
 ~~~~~~~~~~~~~~~~~~~~
