@@ -467,7 +467,12 @@ abstract, pin table and chain table equal release 1.1's byte for byte. The
 constraints are release 1.1's file, and the written SDC differs only in the
 register that ``-reference_pin`` names: the sign-off's helper takes the
 register nearest the mean clock arrival, and the spare flops now count in
-that mean. The Liberty views are written from release 1.2's own timing.
+that mean. The Liberty views are written from release 1.2's own timing, with
+the 432 arcs of release 1.1. At the sign-off (run 038), the mean ``clk`` arrival
+is 240.2 / 148.7 ps at SS / FF (release 1.1: 239.8 / 148.4 ps) and the mean
+``hclk`` arrival 65.7 / 38.4 ps (64.7 / 37.8 ps), the port registers stand
+17.5 ps from the mean (17.9 ps), and the power is 127.18 mW, 0.35 mW more,
+of which 0.17 mW is clock power.
 
 ``views-1.2/sgm_engine_spares.csv`` lists every spare cell with its cell, the
 lower-left corner of its placement in um, its bay and, for flops and clock
