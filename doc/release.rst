@@ -15,8 +15,11 @@ timing are release 1.1's. The release commit is 4ac7bb2. Run 038 signed it
 off on the working build of the same layout (SIGNOFF PASS, 31 checks, the
 fault ``spare_input_open`` caught), and run 039, one ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of 4ac7bb2, is its release
-run, which rebuilds and signs off releases 1.0, 1.1 and 1.2, the fast grade's
-second release and the compact derivative.
+run: it rebuilt and signed off releases 1.0, 1.1 and 1.2, the fast grade's
+second release and the compact derivative (SIGNOFF PASS on all five, release
+true, exit status 0), with releases 1.0 and 1.1 rebuilt to run 032's final
+DEFs. The rest of its figures were lost with its machine before they were
+read (``runs/039_clean_release_signoff.rst``); run 040 repeats it.
 
 Contents
 ~~~~~~~~

@@ -194,11 +194,15 @@ counts. The bench figures are the sign-off's own.
 **Release 1.2** is **signed off** on the working build of its layout: run 038
 (`runs/038_spare_signoff.rst`) ended in SIGNOFF PASS with 31 checks, the fault
 `spare_input_open` caught and the project's checks passed. Its release commit
-is 4ac7bb2, and run 039, one `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit, is its release run; it was started before this
-README was written, and its record lands in `runs/` when it ends. Until then
-the release of releases 1.0, 1.1, the fast grade and the derivative rests on
-run 032, and release 1.2 on run 038. The spare plan is derived in
+is 4ac7bb2. Run 039 (`runs/039_clean_release_signoff.rst`), one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, ended with exit
+status 0 and SIGNOFF PASS for all five levels (1.0: 31 checks, 1.1: 32, fast
+grade: 31, derivative: 31, release 1.2: 32, release true), with releases 1.0
+and 1.1 rebuilt to run 032's final DEFs; the other checksums and figures of
+that run were lost with its machine before they were read, so run 040
+repeats it from the same commit. Until its record lands, the fast grade's and
+the derivative's DEF checksums rest on run 032, and release 1.2's figures on
+run 038. The spare plan is derived in
 [doc/floorplan.rst](doc/floorplan.rst), "Spare cells of release 1.2"; runs
 033 to 038 record the trial, the layouts and each sign-off that decided
 something. For release 1.2, the crossing from the `applied` registers of
