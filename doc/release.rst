@@ -19,7 +19,9 @@ run: it rebuilt and signed off releases 1.0, 1.1 and 1.2, the fast grade's
 second release and the compact derivative (SIGNOFF PASS on all five, release
 true, exit status 0), with releases 1.0 and 1.1 rebuilt to run 032's final
 DEFs. The rest of its figures were lost with its machine before they were
-read (``runs/039_clean_release_signoff.rst``); run 040 repeats it.
+read (``runs/039_clean_release_signoff.rst``). Run 040 repeated it and was cut
+off after the derivative's sign-off (four levels SIGNOFF PASS), with all four earlier DEFs equal to run
+032's (``runs/040_clean_release_signoff.rst``).
 
 Contents
 ~~~~~~~~

@@ -199,9 +199,10 @@ SIGNOFF_FLAGS=--release` from a clean checkout of that commit, ended with exit
 status 0 and SIGNOFF PASS for all five levels (1.0: 31 checks, 1.1: 32, fast
 grade: 31, derivative: 31, release 1.2: 32, release true), with releases 1.0
 and 1.1 rebuilt to run 032's final DEFs; the other checksums and figures of
-that run were lost with its machine before they were read, so run 040
-repeats it from the same commit. Until its record lands, the fast grade's and
-the derivative's DEF checksums rest on run 032, and release 1.2's figures on
+that run were lost with its machine before they were read. Run 040
+(`runs/040_clean_release_signoff.rst`) repeated it from the same commit and was
+cut off after the derivative's sign-off: releases 1.0, 1.1, the fast grade and
+the derivative passed again, and all four DEFs equal run 032's; release 1.2's figures rest on
 run 038. The spare plan is derived in
 [doc/floorplan.rst](doc/floorplan.rst), "Spare cells of release 1.2"; runs
 033 to 038 record the trial, the layouts and each sign-off that decided
