@@ -185,9 +185,10 @@ Slots and the grid
 ~~~~~~~~~~~~~~~~~~
 
 Time on ``clk`` is cut into slots of six cycles. After a compute reset the grid
-is not set. The first pixel with ``px_valid``, ``px_first_col`` and
-``px_first_row`` high after the reset (a stripe start, enabled or not) sets the
-grid: the edge at which it is sampled is slot phase 0, and every sixth edge
+is not set, and a stripe start (a pixel with ``px_valid``, ``px_first_col`` and
+``px_first_row`` high) is taken at whatever edge samples it. The first stripe
+start accepted after the reset (one whose configuration has ``ENABLE`` 1) sets
+the grid: the edge at which it is sampled is slot phase 0, and every sixth edge
 after it is phase 0 again. The grid then runs freely until the next compute
 reset and is never moved by later pixels.
 
@@ -242,8 +243,9 @@ Each phase-0 slot is taken as follows.
 
 A stripe start or a row start inside a row, whatever its outcome, first cuts
 that row and sets ``ROW_ERROR``. Before the grid is set, every pixel but a
-stripe start is ignored without error. Once the grid is set, an off-grid pixel
-sets ``OFF_GRID`` in every state, a disabled stripe included.
+stripe start is ignored without error, and a stripe start that is not accepted
+leaves the grid unset. Once the grid is set, an off-grid pixel sets
+``OFF_GRID`` in every state, a disabled stripe included.
 
 Every stripe start, enabled or not, takes its configuration as described under
 "Configuration copy", so a stripe start with ``ENABLE`` 0 can still take a new
@@ -558,10 +560,10 @@ Let *R*\ :sub:`0` be the first edge of ``clk`` that samples ``rst_n`` low and
 ``res_valid`` is low from edge *R*\ :sub:`0` + 5 until the first result of a
 pixel accepted after the reset. Pixels sampled at edges up to *R* + 4 are
 ignored. The first pixel that can be accepted is sampled at edge *R* + 5, and
-the grid is set again by the first stripe start from then on. The sticky error
-bits and ``ACTIVE`` clear. The configuration is reloaded as above, so a stripe
-start sampled at edge *R* + 5 runs with the applied set. The fabric side and
-its registers are not affected.
+the grid is set again by the first accepted stripe start from then on. The
+sticky error bits and ``ACTIVE`` clear. The configuration is reloaded as above,
+so a stripe start sampled at edge *R* + 5 runs with the applied set. The fabric
+side and its registers are not affected.
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~

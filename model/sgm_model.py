@@ -15,7 +15,8 @@ ABSENT = 1 << 12
 SYNC_SLOTS = 4
 ORDER_SLOTS = 10
 
-# PENDING still reads 1 for three hclk cycles after hresetn rises
+# PENDING still reads 1 in the data phases that end at the first three hclk
+# edges after the first one that samples hresetn high
 FABRIC_PENDING_SLOTS = 2
 
 # a run begins a few hclk cycles after both power-up resets are released, so
@@ -462,7 +463,7 @@ class Engine:
             raise ModelError(f"off-grid offset {cycles} is not 1 to 5")
         if not self.grid:
             if first_col and first_row:
-                raise ModelError("a stripe start between slots before the grid is set would set the grid there")
+                raise ModelError("a stripe start between slots before the grid is set is taken there")
             self.slot += 1
             return
         if self.stripe and self.stripe.row is not None:
@@ -511,13 +512,13 @@ class Engine:
             self._cut_row()
         self.stripe = None
         self._set_status(ACTIVE, 0)
-        self.grid = True
         if not self.config.enable:
             self.disabled = True
             return
         config = self.config
         if not 32 <= config.width <= 256 or not 1 <= config.height <= 2047:
             raise ModelError(f"stripe geometry {config.width} x {config.height} gives unspecified results")
+        self.grid = True
         self.disabled = False
         self.stripe = Stripe(config)
         self._set_status(ACTIVE, 1)

@@ -156,9 +156,9 @@ def test_power_up_takes_the_reset_set():
     engine.off_grid(2, 0, 0, Pixel(1, 2, 3))
     engine.idle(4)
     assert engine.config == model.Config()
-    assert engine.grid
+    assert not engine.grid
     assert engine.finish() == []
-    assert bits(engine, ERRORS | ACTIVE | PENDING) == 1 << model.OFF_GRID
+    assert bits(engine, ERRORS | ACTIVE | PENDING) == 0
 
 
 def test_stripe_start_between_slots_before_the_grid_is_refused():
