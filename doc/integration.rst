@@ -164,9 +164,10 @@ registers on port paths lie within 17.9 ps of it.
      - 0 in functional operation
 
 At power-up both resets are asserted while both clocks run. Software then
-writes the configuration, applies it and waits for ``PENDING`` to read 0
-before the first stripe start. Each reset may also be pulsed alone, as
-:doc:`interface` specifies.
+waits for ``PENDING`` to read 0, writes the configuration and applies it. The
+next stripe start takes the applied set. An apply made while the power-up
+reload lasts is dropped, which is why the wait comes first. Each reset may also
+be pulsed alone, as :doc:`interface` specifies.
 
 Budgets at the boundary
 -----------------------
