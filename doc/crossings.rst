@@ -150,8 +150,69 @@ A copy therefore never takes a set that is being cleared, and a copy just
 before the reset takes the old set whole.
 
 After the release, ``PENDING`` reads 1 and the four compute status bits read 0
-for three ``hclk`` cycles, which is the time a level needs through a
-synchronizer whose source may have changed during the reset.
+in the data phases that end at the first three edges after the first edge that
+samples ``hresetn`` high. Three cycles are the time that a level needs through
+a synchronizer whose source may have changed during the reset.
+
+Bounds at the registers
+-----------------------
+
+The interface bounds the time that a request or a status change takes to cross
+(Interface of sgm_engine, sections "Configuration registers", "Configuration
+copy" and "Order where requests meet"). Each bound below adds up the same worst
+case as the reload above: every crossing path takes its full bound of one
+``clk`` period, the first stage of a synchronizer resolves one cycle of its
+clock late at every crossing, and a read returns a level one ``hclk`` edge
+after the second stage has taken it. Edge *k* samples the pixel or the stripe
+start at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 16 16
+
+   * - bound
+     - sum
+     - at 841.7 ps
+     - at 673.4 ps
+   * - a status bit shows in ``STATUS``: the event register at *k* + 1, the
+       sticky register at *k* + 2, the crossing, three ``hclk`` edges to the
+       second stage and one to the read
+     - 3 ``clk`` and 4 ``hclk``
+     - 12.53 ns
+     - 12.02 ns
+   * - ``PENDING`` reads 0 after a copy: ``apply_ack`` at *k* + 1, its
+       crossing and synchronizer, ``apply_req`` falling at the next ``hclk``
+       edge, its crossing and synchronizer, ``apply_ack`` falling at the next
+       ``clk`` edge, its crossing and synchronizer, and the read
+     - 8 ``clk`` and 8 ``hclk``
+     - 26.73 ns
+     - 25.39 ns
+   * - ``PENDING`` reads 1 after *R*\ :sub:`0`: ``reload_wanted`` at
+       *R*\ :sub:`0` + 1, the crossing, the synchronizer and the read
+     - 2 ``clk`` and 4 ``hclk``
+     - 11.68 ns
+     - 11.35 ns
+   * - ``PENDING`` reads 0 after the reload's last sample at *R* + 6
+     - 1 ``clk`` and 4 ``hclk``
+     - 10.84 ns
+     - 10.67 ns
+   * - the same when the reload takes a pending apply and raises
+       ``apply_ack`` at *R* + 6, as for a copy; a copy's handshake still
+       running at the reset ends sooner
+     - 7 ``clk`` and 8 ``hclk``
+     - 25.89 ns
+     - 24.71 ns
+
+The interface gives the second and last rows as eleven ``hclk`` cycles
+(27.5 ns), which covers both periods. Order between an apply and a stripe start
+is counted in ``clk`` edges from *c*, the first ``clk`` edge after the ``hclk``
+edge that raises ``apply_req``. The request reaches ``u_apply_req_sync`` before
+edge *c* + 1, the first stage holds it at *c* + 2 at the latest, and the second
+stage at *c* + 3, so a stripe start sampled at *c* + 3 copies the new set at
+*c* + 4. The first stage cannot take the request before edge *c*, so a stripe
+start sampled at *c* or earlier finds ``copy_ready`` low and keeps the old set.
+A simulation has no path delay and no metastability, so the bench sees each
+event at or before its bound.
 
 Verification
 ------------

@@ -251,16 +251,19 @@ Every stripe start, enabled or not, takes its configuration as described under
 "Configuration copy", so a stripe start with ``ENABLE`` 0 can still take a new
 set.
 
-Every accepted pixel gives exactly one result at the fixed latency. The values
-of the results of a row that was cut, and of every later row of the same
-stripe, are not specified.
+Every accepted pixel gives exactly one result at the fixed latency. The
+disparity, change and valid bits of the results of a row that was cut, and of
+every later row of the same stripe, are not specified. ``res_first_col`` and
+``res_first_row`` keep their meaning.
 
 Geometry limits
 ~~~~~~~~~~~~~~~
 
 ``WIDTH`` is 32 to 256 and ``HEIGHT`` is 1 to 2047. Other values give
-unspecified results. The lower width limit leaves the minima store time to
-write a column before the next row reads it.
+unspecified results and ``STATUS`` bits until the next stripe start, and a
+stripe start with legal values then works as specified. A sticky bit set in
+the meantime stays set until ``rst_n``. The lower width limit leaves the minima
+store time to write a column before the next row reads it.
 
 Results
 -------
@@ -442,10 +445,12 @@ addresses. Unlisted bits read 0 and ignore writes. The map is that of release
 
 Registers 0x000 to 0x010 are the shadow set. Writing them changes nothing on
 the compute side. ``OFF_GRID``, ``STRAY``, ``ROW_ERROR`` and ``ACTIVE`` live on
-the compute side and reach ``STATUS`` through synchronizers, so each can show a
-few ``hclk`` cycles late, and read 0 for the first three cycles after
-``hresetn``. The three error bits are sticky and are cleared only by
-``rst_n``.
+the compute side and reach ``STATUS`` through synchronizers. Each shows in
+``STATUS`` within three ``clk`` and four ``hclk`` cycles of the edge that
+samples the pixel, or the empty slot, that changes it. They read 0, and
+``PENDING`` reads 1, in the data phases that end at the first three edges after
+the first edge that samples ``hresetn`` high. The three error bits are sticky
+and are cleared only by ``rst_n``.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
@@ -470,9 +475,11 @@ no wait state.
 
 An ERROR response takes two cycles, ``ahb_hreadyout`` low with ``ahb_hresp``
 high, then both high. ``ahb_hrdata`` is 0 outside the data phase of a read.
-Back-to-back transfers, and a transfer whose address phase meets the data phase
-of the one before, behave as if apart. A write is followed by a read of the
-same register in the next address phase returns the written value.
+Byte lanes are little-endian. The byte at offset *n* within a word travels on
+bits 8\ *n* + 7 to 8\ *n* of ``ahb_hwdata`` and ``ahb_hrdata``. Back-to-back
+transfers, and a transfer whose address phase meets the data phase of the one
+before, behave as if apart. A read whose address phase follows a write of the
+same register returns the written value.
 
 Releases
 ~~~~~~~~
@@ -502,19 +509,27 @@ and never affect a copy in progress.
 
 The compute side copies the applied set at the first stripe start after it has
 seen the apply, enabled or not, and that stripe and all later ones use the
-copied values until the next copy. ``PENDING`` returns to 0 a few cycles
-after the copy. A stripe in flight keeps the values it started with, in every
-unit, to its last result. A stripe start with no copy to make reuses the
-values that the last stripe used.
+copied values until the next copy. ``PENDING`` returns to 0 within eleven
+``hclk`` cycles of the edge that samples the stripe start that copies. A stripe
+in flight keeps the values it started with, in every unit, to its last result.
+A stripe start with no copy to make reuses the values that the last stripe
+used.
 
 A compute reset reloads the configuration. While ``rst_n`` is low, and until
 ``hresetn`` is high, the compute side follows the applied set, and its last
 sample, taken at the end of the reset, is the set that the next stripe uses.
-``PENDING`` reads 1 while the reload lasts, so an apply is dropped from a few
-cycles after ``rst_n`` falls until a few cycles after it rises. The applied
-set cannot change while it is sampled, because applies are dropped from then
-on, and the reset lasts longer than the time the reload takes to reach
-``hclk``. At power-up the reload takes the reset set.
+``PENDING`` reads 1 while the reload lasts, so an apply is dropped. With
+*R*\ :sub:`0` and *R* as in "``rst_n`` alone", ``PENDING`` reads 1 from two
+``clk`` and four ``hclk`` cycles after *R*\ :sub:`0` at the latest. The last
+sample is taken at edge *R* + 6. ``PENDING`` reads 0 again within one ``clk``
+and four ``hclk`` cycles of it when ``PENDING`` read 0 as the reset began. When
+it read 1, because an apply was pending, which the reload takes, or the last
+copy was still being acknowledged, ``PENDING`` reads 0 within eleven ``hclk``
+cycles of the last sample. When ``hresetn`` is low at the end of the reset, the
+last sample and ``PENDING`` wait for it. The applied set cannot change while it
+is sampled, because applies are dropped from then on, and the reset lasts
+longer than the time the reload takes to reach ``hclk``. At power-up the reload
+takes the reset set.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,9 +546,12 @@ Order where requests meet
      - taken into the shadow set; the pending copy keeps the applied values
    * - a shadow write during a stripe
      - no effect on the compute side until an apply and a stripe start
-   * - an apply and a stripe start within a few cycles of each other
-     - the order is free: that stripe uses either the old or the new values,
-       whole, and the next stripe start copies the new ones if that one did not
+   * - an apply and a stripe start close together
+     - Let *c* be the first ``clk`` edge after the ``hclk`` edge that ends the
+       apply's data phase. A stripe start sampled at edge *c* or earlier keeps
+       the old values, and one sampled at edge *c* + 3 or later takes the new
+       ones. In between the order is free, and either set is taken whole. A
+       stripe start that keeps the old values leaves the copy to the next.
    * - a stripe start and the assertion of ``hresetn``
      - the stripe uses the old or the applied values, whole
    * - a stripe start while ``hresetn`` is low and a reload is pending
@@ -569,20 +587,22 @@ side and its registers are not affected.
 ~~~~~~~~~~~~~~~~~
 
 The slave accepts no transfer at an edge that samples ``hresetn`` low, a write
-whose data phase ends at such an edge is lost, and the slave
-drives ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` 0 from the
-first such edge. The shadow set, the applied set, ``PENDING`` and
-``APPLY_DROPPED`` return to their reset values at the fourth consecutive edge
-that samples ``hresetn`` low. The delay lets the compute side see the reset
-first, so that a copy never takes a value that is being cleared. The compute
-side keeps the values of its last copy, and the stream and results go on. An
-apply that was pending when the reset came is lost.
+whose data phase ends at such an edge is lost, and ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata`` read high, low and 0 from the second such edge
+on. The shadow set, the applied set, ``PENDING`` and ``APPLY_DROPPED`` return
+to their reset values at the fourth consecutive edge that samples ``hresetn``
+low. The delay lets the compute side see the reset first, so that a copy never
+takes a value that is being cleared. The compute side keeps the values of its
+last copy, and the stream and results go on. An apply that was pending when the
+reset came is lost.
 
 The first edge of ``hclk`` that samples ``hresetn`` high takes an address phase
-and the transfer behaves as specified. ``PENDING`` reads 1 from the end of the
-reset until the slave has seen through its synchronizer whether the compute
-side is reloading, which takes three cycles, so an apply in those cycles is
-dropped. Shadow writes and reads are taken from the first cycle.
+and the transfer behaves as specified. In the data phases that end at the first
+three edges after it, ``STATUS`` reads ``PENDING`` 1 and the four compute
+status bits 0, because the slave needs that long to see through its
+synchronizers whether the compute side is reloading and what it reports. An
+apply in one of these data phases is dropped. Shadow writes and reads are taken
+from the first data phase.
 
 Both resets
 ~~~~~~~~~~~
