@@ -161,6 +161,26 @@ def test_power_up_takes_the_reset_set():
     assert bits(engine, ERRORS | ACTIVE | PENDING) == 0
 
 
+def test_only_an_accepted_stripe_start_sets_the_grid():
+    engine = settled_engine()
+    send_row(engine, 32, stripe_start=True)
+    engine.off_grid(3, 0, 0, Pixel(0, 0, 0))
+    engine.idle(4)
+    assert not engine.grid
+    assert bits(engine, ERRORS) == 0
+
+    for address, data in model.Config(enable=1, width=32, height=1).registers().items():
+        engine.write(address, data)
+    engine.write(model.APPLY, 1)
+    engine.idle(12)
+    send_row(engine, 32, stripe_start=True)
+    assert engine.grid
+    engine.off_grid(3, 0, 0, Pixel(0, 0, 0))
+    engine.idle(4)
+    assert bits(engine, ERRORS) == 1 << model.OFF_GRID
+    assert len(engine.finish()) == 32
+
+
 def test_stripe_start_between_slots_before_the_grid_is_refused():
     engine = settled_engine()
     with pytest.raises(model.ModelError):
