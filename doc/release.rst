@@ -21,7 +21,10 @@ true, exit status 0), with releases 1.0 and 1.1 rebuilt to run 032's final
 DEFs. The rest of its figures were lost with its machine before they were
 read (``runs/039_clean_release_signoff.rst``). Run 040 repeated it and was cut
 off after the derivative's sign-off (four levels SIGNOFF PASS), with all four earlier DEFs equal to run
-032's (``runs/040_clean_release_signoff.rst``).
+032's (``runs/040_clean_release_signoff.rst``). Run 041 rebuilt all five
+layouts from a clean checkout of 4ac7bb2 and found release 1.2's final DEF
+equal to the one that run 038 signed off
+(``runs/041_clean_release_signoff.rst``).
 
 Contents
 ~~~~~~~~

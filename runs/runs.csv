@@ -40,3 +40,4 @@ run,identifier,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_markers,cell_
 038,spare_signoff,3ae2b50,release 1.2 with clock buffers for far clusters: whole sign-off with --record; SIGNOFF PASS,+15.8,0.0,+3.6,,0,9993.1,61377,57.46,+30.6
 039,clean_release_signoff,4ac7bb2,make signoff with --release from a clean checkout: all five levels SIGNOFF PASS (grade/derivative/1.2 checksums and figures not read before the machine was replaced),,,,,,,,,
 040,clean_release_signoff,4ac7bb2,repeat of run 039 cut off by the session end before release 1.2: 1.0 1.1 fast grade and derivative SIGNOFF PASS; four DEFs equal to run 032,,,,,,,,,
+041,clean_release_signoff,4ac7bb2,make signoff with --release from a clean checkout: 1.0 1.1 fast grade and derivative SIGNOFF PASS; all five DEFs equal to runs 032 and 038 (release 1.2's sign-off not finished when recorded),,,,,,,,,

@@ -202,8 +202,11 @@ and 1.1 rebuilt to run 032's final DEFs; the other checksums and figures of
 that run were lost with its machine before they were read. Run 040
 (`runs/040_clean_release_signoff.rst`) repeated it from the same commit and was
 cut off after the derivative's sign-off: releases 1.0, 1.1, the fast grade and
-the derivative passed again, and all four DEFs equal run 032's; release 1.2's figures rest on
-run 038. The spare plan is derived in
+the derivative passed again, and all four DEFs equal run 032's. Run 041
+(`runs/041_clean_release_signoff.rst`) rebuilt release 1.2 from a clean
+checkout to the final DEF that run 038 signed off (md5 8655865803d6…), with the
+four other levels passing again; its release 1.2 sign-off had not finished when
+it was recorded. Release 1.2's figures rest on run 038. The spare plan is derived in
 [doc/floorplan.rst](doc/floorplan.rst), "Spare cells of release 1.2"; runs
 033 to 038 record the trial, the layouts and each sign-off that decided
 something. For release 1.2, the crossing from the `applied` registers of
